@@ -85,7 +85,7 @@ Units
      - ``clk`` end of the handshake and the ``clk``-side configuration
    * - reset
      - ``dcg_reset``
-     - top, north strip
+     - top, hub
      - reset synchronizers
    * - wrappers
      - ``dcg_clock_gate``, ``dcg_sync``
@@ -446,11 +446,14 @@ one track to put its pins on tracks, and the placed channels measure 11.84 to
      - 93.852 x 108.0 um
 
 The west strip holds the sample port register and the window fan-out, the
-north strip the register file, the error port register and the reset
-synchronizers, the east strip the code port register, and the south strip the
+north strip the register file and the error port register, the east strip the code port register, and the south strip the
 scan ports.
 The hub holds the regressor reduction, the accumulators, the refresh
-sequencer and the ``clk``-side configuration.
+sequencer, the ``clk``-side configuration and the reset synchronizers.
+The synchronized ``clk`` reset gates the reduction's 1,040 increment registers
+and the accumulators' 1,600 bits in the same cycle; from the north strip that
+wire missed setup by up to 61 ps at placement (run ``top-place-taps5b``), and
+every other load of it is a plain synchronous reset with the whole period.
 Its size is set by the 2,560 regressor wires that converge on it at
 ``TAPS = 5`` (16 tiles, 80 regressors of 2 bits each), not by its cells.
 The corner turn runs east over the tiles on M6 and M7.

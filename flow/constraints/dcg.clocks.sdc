@@ -13,10 +13,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Crossings between clk and pclk
-# Data that crosses is held by the handshake: the clk side takes it at c4, at least three clk periods after the pclk edge
-# that launched it, and the pclk side takes the answer two pclk edges after the acknowledge. A bound of one clk period
-# (1000 ps, in every mode) lets each crossing settle before the synchronized request or acknowledge can act on it.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Data that crosses is held by the handshake. The clk side takes the request's index and data at c4, at least three clk
+# periods after the pclk edge that launched them, since the request passes a two-stage synchronizer first; a bound of
+# two clk periods (2000 ps, in every mode) leaves one period spare. The index drives the 80-way accumulator read
+# multiplexer, which took 1002.7 ps at placement (top-place-taps5b).
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# The pclk side takes the answer two pclk edges after the acknowledge. A bound of one clk period (1000 ps, in every
+# mode) lets each crossing settle before the synchronized acknowledge can act on it.
 # The same bound holds the acknowledge, the read data and the synchronized reset on their way to pclk.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The register file shows the clk end's read data and error flag on prdata and pslverr without a pclk register. They

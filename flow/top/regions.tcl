@@ -5,11 +5,14 @@ set block [ord::get_db_block]
 
 # The tapcell step cuts the rows around every tile and its halo (MACRO_ROWS_HALO_X and _Y), which keeps standard
 # cells off the tiles. Placement blockages are left out, because global placement counts them against every region.
+# The reset synchronizers sit in the hub: their clk output gates the reduction's 1,040 increment registers and
+# the 1,600 accumulator bits in the same cycle, and from the north strip that wire missed by up to 61 ps at placement
+# (top-place-taps5b). Every other load of theirs is a plain synchronous reset with the whole period.
 set region_of_unit {
   dcg_sample_bank west
   dcg_error_bank north
   dcg_regfile north
-  dcg_reset north
+  dcg_reset hub
   dcg_code_bank east
   dcg_reduction hub
   dcg_accumulators hub
