@@ -1,5 +1,5 @@
 # dcg sign-off configuration
-include = "signoff/dcg.limits.toml"
+include = ["signoff/dcg.limits.toml", "signoff/dcg.bumps.toml"]
 design = "design.json"
 
 [files]

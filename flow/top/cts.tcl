@@ -1,0 +1,61 @@
+# dcg clock tree
+
+source [file join [file dirname [info script]] corners.tcl]
+set build $::env(TOP_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+# Read the placement
+read_db $build/3_place.odb
+set ::clock_tree_built 0
+read_sdc_strict $::env(DCG_FLOW_SDC)
+source $kit_dir/setRC.tcl
+source [file join [file dirname [info script]] upper_rc.tcl]
+set_dont_use $kit_dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Estimate clock wires on M6
+# The platform's clock estimate of 51 ohm/um makes the tree deep. Over the
+# tiles only M6 and M7 are free, and the trunks from the hub cross them there.
+set_wire_rc -clock -layer M6
+
+# Build the tree
+# The tiles' clock pins are sinks with the insertion of the tile's own tree,
+# which the builder reads from their views and balances against.
+set buffers [lmap drive {4 6f 8 12 16f} {string cat BUFx $drive _ASAP7_75t_L}]
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets
+source [file join [file dirname [info script]] legalize.tcl]
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+
+# Time against the built tree
+read_top_sdc
+estimate_parasitics -placement
+set before [report_top_timing 4_cts_before $reports]
+set clock [report_top_clock 4_cts $reports]
+
+# Repair setup and hold at both corners
+# Hold inside a tile reads a few ps worse in flat timing than alone, and the
+# top's hold paths into the tiles get the same 10 ps in hand.
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+source [file join [file dirname [info script]] legalize.tcl]
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+write_db $build/4_cts.odb
+
+# Report and summarize
+set figures [report_top_timing 4_cts $reports]
+write_summary $reports/4_cts.summary [dict merge $figures $clock]
+
+# Run checks
+set failures 0
+incr failures [check_constraints]
+incr failures [check_legal_placement]
+incr failures [check_macros]
+if {$failures} {
+  error "cts: $failures checks failed"
+}
