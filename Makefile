@@ -9,7 +9,7 @@ RTL_TOP = $(sort $(wildcard rtl/top/*.sv))
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help lint ci signoff-early signoff-function
+.PHONY: help lint ci signoff-early signoff-function signoff
 
 help:
 	@echo "make ci          what CI runs: lock, design, bench and mutants at both levels, the tile through placement, early sign-off"
@@ -17,7 +17,8 @@ help:
 	@echo "make vectors     expected data from the reference model"
 	@echo "make bench       the testbench on the RTL"
 	@echo "make tile-place  the tile through placement; tile-abstract writes its views"
-	@echo "make top-place   the top through placement"
+	@echo "make top-place   the top through placement; top-final takes it to GDS"
+	@echo "make signoff     both levels from the sources to GDS, both sign-off runs and the project's own checks"
 
 # Lint both levels at every allowed TAPS
 lint:
@@ -45,3 +46,26 @@ signoff-early: tile-place tile-abstract top-synth
 ci: CHECK_FAULT_LEVELS = tile
 ci: lint signoff-function tile-place check-tile-floorplan check-floorplan-faults signoff-early
 	@echo "ci: passed"
+
+# Both levels to GDS, then both sign-off runs and the project's own checks
+# The tile's views for the top come from its routed database. Every step runs
+# even after a failure, so that one pass shows every open item, and the
+# target fails at the end if any step did.
+SIGNOFF_SCRIPTS = check-scan-shift check-reset-x metrics-flat-timing metrics-clock metrics-slvt \
+  metrics-utilization metrics-idle-power
+
+signoff:
+	@mkdir -p build/signoff
+	$(MAKE) --no-print-directory tile-final
+	$(MAKE) --no-print-directory top-final
+	@failed=""; \
+	signoff run signoff/dcg_tile.toml -j 8 2>&1 | tee build/signoff/dcg_tile.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || failed="$$failed dcg_tile"; \
+	signoff run signoff/dcg.toml -j 8 2>&1 | tee build/signoff/dcg.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || failed="$$failed dcg"; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
+	done; \
+	grep -h '^SIGNOFF' build/signoff/dcg_tile.log build/signoff/dcg.log; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"

@@ -1,0 +1,52 @@
+# dcg top clock tree, routing and GDS
+
+# Clock tree, routing and final database, in own sessions on the placed database
+TOP_OPENROAD = TOP_BUILD=$(TOP_BUILD) THREADS=$(TOP_THREADS) DCG_TILE_VIEWS=$(DCG_TILE_VIEWS) \
+	DCG_FLOW_SDC=$(TOP_ROOT)/flow/top/dcg.flow.sdc DCG_FUNC_SDC=$(TOP_ROOT)/flow/constraints/dcg.func.sdc \
+	DETAIL_PLACEMENT_ARGS="-max_displacement {200 100}" FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_init -exit -threads $(TOP_THREADS)
+TOP_LATE_COMMON = $(TOP_CONFIG_INPUTS) $(TOP_ROOT)/mk/top_route.mk $(TOP_ROOT)/flow/top/corners.tcl $(TOP_ROOT)/flow/top/upper_rc.tcl \
+	$(TOP_ROOT)/flow/top/legalize.tcl $(TOP_ROOT)/flow/top/dcg.flow.sdc $(wildcard $(TOP_ROOT)/flow/constraints/dcg.*.sdc) \
+	$(TOP_ROOT)/flow/common/asap7.tcl $(TOP_ROOT)/flow/common/checks.tcl \
+	$(DCG_TILE_VIEWS)/dcg_tile_ss.lib $(DCG_TILE_VIEWS)/dcg_tile_ff.lib
+TOP_KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+TOP_KIT_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+DCG_TILE_GDS ?= $(TOP_ROOT)/build/tile/6_final.gds
+
+.PHONY: top-cts top-route top-final
+
+top-cts: top-place
+	@mkdir -p $(TOP_BUILD)/logs
+	$(call top_run_stage,$(TOP_BUILD)/4_cts.odb,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log $(TOP_ROOT)/flow/top/cts.tcl,\
+	  $(TOP_LATE_COMMON) $(TOP_BUILD)/3_place.odb.inputs $(TOP_ROOT)/flow/top/cts.tcl)
+
+top-route: top-cts
+	$(call top_run_stage,$(TOP_BUILD)/5_route.odb,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log $(TOP_ROOT)/flow/top/route.tcl,\
+	  $(TOP_LATE_COMMON) $(TOP_BUILD)/4_cts.odb.inputs $(TOP_ROOT)/flow/top/route.tcl)
+
+# The .lyt names its LEFs relative to the DEF's folder; from anywhere else KLayout drops the vias with only a warning, so
+# any warning but its note on the DEF's units stops the stage.
+top-final: top-route
+	$(call top_run_stage,$(TOP_BUILD)/6_final.odb,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log $(TOP_ROOT)/flow/top/final.tcl,\
+	  $(TOP_LATE_COMMON) $(TOP_BUILD)/5_route.odb.inputs $(TOP_ROOT)/flow/top/final.tcl)
+	$(call top_run_stage,$(TOP_BUILD)/6_final.gds,\
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_KIT_LEFS) $(DCG_TILE_VIEWS)/dcg_tile.lef \
+	    --reference-dir $(TOP_BUILD) && \
+	  klayout -zz -rd design_name=dcg -rd in_def=$(TOP_BUILD)/6_final.def \
+	    -rd "in_files=$(TOP_KIT_GDS) $(DCG_TILE_GDS)" -rd seal_file= -rd out_file=$(TOP_BUILD)/6_final.gds \
+	    -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1 && \
+	  ! grep -i 'warning\|error' $(TOP_BUILD)/logs/6_gds.log | grep -v 'DEF UNITS does not match',\
+	  $(TOP_BUILD)/6_final.odb.inputs $(DCG_TILE_GDS) $(TOP_ROOT)/mk/top_route.mk)
+	$(call top_run_stage,$(TOP_BUILD)/6_final.png,\
+	  QT_QPA_PLATFORM=offscreen klayout -b -r $(TOP_ROOT)/flow/tile/image.py -rd design=$(TOP_BUILD)/6_final.def \
+	    -rd "lefs=$(TOP_KIT_LEFS) $(DCG_TILE_VIEWS)/dcg_tile.lef" -rd image=$(TOP_BUILD)/6_final.png,\
+	  $(TOP_BUILD)/6_final.odb.inputs $(TOP_ROOT)/flow/tile/image.py)
+
+# Bump feed points for the sign-off's drop analysis, from the top's power grid
+.PHONY: top-bumps
+top-bumps: top-floorplan
+	BUMP_DB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=$(TOP_ROOT)/signoff/dcg.bumps.toml \
+	  openroad -no_init -exit $(TOP_ROOT)/scripts/bump_sources.tcl
