@@ -44,7 +44,7 @@ signoff-early: tile-place tile-abstract top-synth
 	signoff run signoff/dcg.toml -j 8 --early build/top/1_synth.v --out build/signoff/early-dcg
 
 ci: CHECK_FAULT_LEVELS = tile
-ci: lint signoff-function tile-place check-tile-floorplan check-floorplan-faults signoff-early
+ci: lint signoff-function check-reset-x check-reset-x-faults tile-place check-tile-floorplan check-floorplan-faults signoff-early
 	@echo "ci: passed"
 
 # Both levels to GDS, then both sign-off runs and the project's own checks

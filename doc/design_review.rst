@@ -67,8 +67,10 @@ and the verification page lists what each run checks.
      - high
      - The tile's core is sized from the scan-inserted area and the expected
        growth, and corrected once after the first routed run.
-     - the floorplan stage's derivation and the placement check (routed
-       figure not measured yet)
+     - the floorplan stage's derivation and the placement check; routed
+       tile at 53.0% of its core (run ``tile-route-1``), 5 points under the
+       target, because the tile grew 4.3% from placement against the 15%
+       allowed
    * - DR-7
      - Tap 0 of phase 0 needs phase 15 of vector n-1, which the bank had
        overwritten.
@@ -105,8 +107,10 @@ and the verification page lists what each run checks.
        about 150 ps ahead of the mean, against a window of 50 ps.
      - medium
      - The activity flops are clocked at the leaves.
-     - ``clocks`` check of the sign-off run on the tile (needs the clock
-       tree, not run yet)
+     - ``clocks`` check of the sign-off run on the tile (10 of 10 items
+       pass, run ``tile-signoff-1``); the 373 port registers lie within
+       12.3 ps of the mean arrival at SS and 9.2 ps at FF after the tree (run
+       ``tile-route-1``)
    * - DR-12
      - A sweep that never stops keeps every table clocked in idle, and one
        that stops with the accumulators can leave tables a pass behind.

@@ -9,9 +9,9 @@ METRICS_TOP_SPEF ?= build/top/6_final.spef
 METRICS_TILE_VIEWS ?= $(dir $(METRICS_TILE_DB))views
 # Set to 1 to time a placed top on parasitics estimated from its placement,
 # in place of METRICS_TOP_SPEF. Its figures are no sign-off figures.
-METRICS_TOP_ESTIMATE ?=
+METRICS_TOP_ESTIMATE ?= 0
 # Set to 1 to fail on negative slack or an SLVT share over its limit
-METRICS_REQUIRE_MET ?=
+METRICS_REQUIRE_MET ?= 0
 METRICS_THREADS ?= 4
 METRICS_TIMEOUT ?= 3600
 METRICS_CASES = tests/cases/metrics
@@ -21,21 +21,21 @@ METRICS = FLOW_HOME=$(FLOW_HOME) python3 scripts/metrics.py --threads $(METRICS_
   --timeout $(METRICS_TIMEOUT) --out $(METRICS_BUILD) \
   --tile-db $(METRICS_TILE_DB) --tile-spef $(METRICS_TILE_SPEF) \
   --top-db $(METRICS_TOP_DB) --top-spef $(METRICS_TOP_SPEF) --views $(METRICS_TILE_VIEWS) \
-  $(if $(METRICS_TOP_ESTIMATE),--estimate-top) $(if $(METRICS_REQUIRE_MET),--require-met)
+  $(if $(filter 1,$(METRICS_TOP_ESTIMATE)),--estimate-top) $(if $(filter 1,$(METRICS_REQUIRE_MET)),--require-met)
 
 .PHONY: metrics-flat-timing metrics-clock metrics-slvt metrics-utilization metrics-faults
 
 metrics-flat-timing:
-	$(METRICS) flat-timing
+	@$(METRICS) flat-timing
 
 metrics-clock:
-	$(METRICS) clock
+	@$(METRICS) clock
 
 metrics-slvt:
-	$(METRICS) slvt
+	@$(METRICS) slvt
 
 metrics-utilization:
-	$(METRICS) utilization
+	@$(METRICS) utilization
 
 # Run bad input $(1) with the arguments $(2) after those of the target, and
 # pass only when the script fails with the message $(3)
@@ -44,8 +44,8 @@ define metrics_fault
   log=$(METRICS_BUILD)/faults/$(1).log; \
   $(METRICS) --out $(METRICS_BUILD)/faults/$(1) $(2) > $$log 2>&1; status=$$?; \
   if [ $$status -eq 0 ]; then echo "faults: $(1): NOT CAUGHT, the script passed"; exit 1; fi; \
-  grep -F -m 3 -- '$(3)' $$log \
-    || { echo "faults: $(1): failed without '$(3)'; see $$log"; tail -3 $$log; exit 1; }; \
+  grep -F -m 3 -- '$(strip $(3))' $$log \
+    || { echo "faults: $(1): failed without '$(strip $(3))'; see $$log"; tail -3 $$log; exit 1; }; \
   echo "faults: $(1): caught" ) || failed=$$((failed + 1)); \
 total=$$((total + 1))
 endef

@@ -29,7 +29,8 @@ metrics-idle-power: vectors
 # Placement parasitics of a top database, for development runs before the top is routed
 metrics-idle-power-estimate:
 	@mkdir -p $(POWER_BUILD)
-	FLOW_HOME=$(FLOW_HOME) POWER_DB=$(POWER_TOP_DB) POWER_TILE_VIEWS=$(dir $(POWER_TILE_SPEF))views \
+	@echo "power: placement parasitics of $(POWER_TOP_DB)"
+	@FLOW_HOME=$(FLOW_HOME) POWER_DB=$(POWER_TOP_DB) POWER_TILE_VIEWS=$(dir $(POWER_TILE_SPEF))views \
 	  POWER_SPEF=$(POWER_BUILD)/dcg_estimated.spef \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/power_estimate.tcl > $(POWER_BUILD)/estimate.log 2>&1 \
 	  || { tail -20 $(POWER_BUILD)/estimate.log; exit 1; }
@@ -47,8 +48,9 @@ define power_fault
 total=$$((total + 1))
 endef
 
-# Bad inputs on the tile level, with the activity of a clean tile run
-# The faults reuse the clean run's activity, so each runs the power report alone and none simulates.
+# Bad inputs on the tile level, and a ratio over a limit that is required
+# The faults after the first reuse the clean run's activity, so that each runs the power report alone. The other
+# design's activity is the clean activity with every cell renamed.
 metrics-idle-power-faults: vectors
 	@mkdir -p $(POWER_FAULTS)
 	@echo "faults: clean tile run"
@@ -61,13 +63,14 @@ metrics-idle-power-faults: vectors
 	sed 's/(T0 [0-9]*) (T1 [0-9]*) (TC [0-9]*)/(T0 1000) (T1 0) (TC 0)/' $$clean/idle.saif > $(POWER_FAULTS)/still.saif; \
 	failed=0; total=0; \
 	$(call power_fault,no-idle-window,POWER_BENCH_LOG=$(POWER_FAULTS)/no_idle.log,has 0 lines FIGURE idle_start_ns); \
-	$(call power_fault,other-design,POWER_FULL_SAIF=$(POWER_FAULTS)/other_design.saif POWER_IDLE_SAIF=$$clean/idle.saif,\
-	  register and clock gate pins not annotated); \
-	$(call power_fault,no-activity,POWER_FULL_SAIF=$$clean/full.saif POWER_IDLE_SAIF=$(POWER_FAULTS)/still.saif,\
-	  idle window: no annotated pin toggles); \
-	$(call power_fault,missing-parasitics,POWER_TILE_SPEF=$(POWER_FAULTS)/absent.spef,\
-	  cannot read the tile parasitics POWER_TILE_SPEF); \
-	$(call power_fault,time-out,POWER_TIMEOUT=5 POWER_FULL_SAIF=$$clean/full.saif POWER_IDLE_SAIF=$$clean/idle.saif,\
-	  timed out after 5 s); \
+	$(call power_fault,other-design,POWER_FULL_SAIF=$(POWER_FAULTS)/other_design.saif \
+	  POWER_IDLE_SAIF=$$clean/idle.saif,register and clock gate pins not annotated); \
+	$(call power_fault,no-activity,POWER_FULL_SAIF=$$clean/full.saif \
+	  POWER_IDLE_SAIF=$(POWER_FAULTS)/still.saif,no toggle in $(POWER_FAULTS)/still.saif); \
+	$(call power_fault,missing-parasitics,POWER_TILE_SPEF=$(POWER_FAULTS)/absent.spef,cannot read the tile parasitics); \
+	$(call power_fault,limit-required,POWER_LIMIT_PCT=0.1 POWER_REQUIRE_MET=1 POWER_FULL_SAIF=$$clean/full.saif \
+	  POWER_IDLE_SAIF=$$clean/idle.saif,the idle power ratio is over 0.1%); \
+	$(call power_fault,time-out,POWER_TIMEOUT=5 POWER_FULL_SAIF=$$clean/full.saif \
+	  POWER_IDLE_SAIF=$$clean/idle.saif,timed out after 5 s); \
 	echo "faults: $$failed of $$total bad inputs not caught"; \
 	test $$failed -eq 0

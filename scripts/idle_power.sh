@@ -3,8 +3,9 @@
 
 set -u -o pipefail
 
-# Gate-level simulation was chosen over RTL activity read onto the netlist: the netlists' own cells then toggle as
-# they did, clock tree and gates included, and the bench still checks every code, at a cost of minutes, not hours.
+# Activity comes from a gate-level simulation of the netlists rather than from RTL activity read onto them, so that
+# every cell, clock buffer and gate toggles as it did while the bench checks each code, for minutes of run time. The
+# simulation has no delays, so glitch power is left out.
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
@@ -65,7 +66,7 @@ if [ "$level" = top ]; then
     POWER_NETLIST="$build/dcg.v" openroad -no_init -no_splash -exit -threads 1 "$root/scripts/power_netlist.tcl"
 fi
 
-# Activity of both windows, from the gate-level bench unless given
+# Take the activity of both windows from the gate-level bench, unless given
 if [ -n "${POWER_FULL_SAIF:-}" ] || [ -n "${POWER_IDLE_SAIF:-}" ]; then
   readable "${POWER_FULL_SAIF:-}" "the full-load activity POWER_FULL_SAIF"
   readable "${POWER_IDLE_SAIF:-}" "the idle activity POWER_IDLE_SAIF"
@@ -113,7 +114,8 @@ else
   read full_start full_end idle_start idle_end <<< "$windows"
   bounds="$full_start $full_end $idle_start $idle_end"
 
-  # Run to each window bound, counting activity from time 0, one thread a run
+  # Run to each window bound, one thread a run. Verilator's SAIF counts from time 0 and cannot start at a window's
+  # edge, so each bound gets a run of its own and a window is the difference of two.
   running=0
   for run in $runs $bounds; do
     if [ $running -ge $threads ]; then
@@ -164,7 +166,13 @@ else
   cat "$build/idle_window.log"
 fi
 
-# Power of both windows at TT with the parasitics
+# Check that each window's activity toggles
+for saif in "$full_saif" "$idle_saif"; do
+  run_step "the check of $saif" "$build/check.log" python3 "$root/scripts/power_activity.py" check "$saif"
+  cat "$build/check.log"
+done
+
+# Measure both windows at TT with the parasitics
 say "power at TT"
 run_step "the power report" "$build/report.log" env POWER_LEVEL=$level POWER_TILE_NETLIST="$build/dcg_tile.v" \
   POWER_TOP_NETLIST="$build/dcg.v" POWER_TILE_SPEF="$POWER_TILE_SPEF" POWER_TOP_SPEF="${POWER_TOP_SPEF:-}" \

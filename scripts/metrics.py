@@ -49,7 +49,7 @@ def run_session(prefix, label, command, log, timeout, settings):
     lines = []
     with open(log, "w") as stream:
         process = subprocess.Popen(["timeout", str(timeout)] + command, stdout=subprocess.PIPE,
-                                   stderr=subprocess.STDOUT, text=True, env=environment, cwd=ROOT)
+                                   stderr=subprocess.STDOUT, text=True, env=environment)
         for line in process.stdout:
             stream.write(line)
             lines.append(line.rstrip("\n"))
@@ -59,6 +59,9 @@ def run_session(prefix, label, command, log, timeout, settings):
     seconds = time.time() - began
     if status == 124:
         raise MetricsError(f"{label} timed out after {timeout} s; see {log}")
+    if status < 0 or status > 128:
+        signal = -status if status < 0 else status - 128
+        raise MetricsError(f"{label} crashed on signal {signal}: {error_message(lines)}; see {log}")
     if status != 0:
         raise MetricsError(f"{label} failed with status {status}: {error_message(lines)}; see {log}")
     say(prefix, f"{label}: done in {seconds:.0f} s")
@@ -224,10 +227,6 @@ def finish(prefix, misses, require_met, what):
     return 0
 
 
-def statistics(values):
-    return min(values), sum(values) / len(values), max(values)
-
-
 def clock(options):
     prefix = "clock"
     require_tools(["sta", "openroad", "timeout"])
@@ -278,7 +277,7 @@ def clock(options):
         for record in results[f"flat {corner}"]:
             if "pair" in record:
                 table.append(f"flat   {corner:<7} {record['pair']} skew {record['skew_ps']:.1f} ps at most, "
-                             f"mean offset {record['offset_ps']:+.1f} ps")
+                             f"tile mean {record['offset_ps']:+.1f} ps from the top's")
     for line in table:
         say(prefix, line)
     summary = output / "clock.summary"

@@ -19,6 +19,14 @@ proc report_group {name arrivals} {
     [tcl::mathfunc::max {*}$arrivals]]
 }
 
+# Print the widest skew between two groups and the offset of their means
+proc report_pair {name top tile} {
+  set skew [expr {max([tcl::mathfunc::max {*}$tile] - [tcl::mathfunc::min {*}$top],
+                      [tcl::mathfunc::max {*}$top] - [tcl::mathfunc::min {*}$tile])}]
+  set offset [expr {[tcl::mathop::+ {*}$tile] / [llength $tile] - [tcl::mathop::+ {*}$top] / [llength $top]}]
+  puts [format "clock: figures pair %s skew_ps %.1f offset_ps %.1f" $name $skew $offset]
+}
+
 # Map each register of a clock to its arrival in ps
 # The arrival is that of the active edge, midway between early and late, as
 # the port budgets take it. The tile's timing view counts as a register and is
@@ -173,11 +181,9 @@ if {$level eq "flat"} {
       lappend tile_ports [dict get $clk [get_full_name $tile]/$name]
     }
   }
+  set tile_registers [concat {*}[dict values [dict remove $groups top_clk_registers]]]
   report_group top_port_registers $top_ports
   report_group tile_port_registers $tile_ports
-  set skew [expr {max([tcl::mathfunc::max {*}$tile_ports] - [tcl::mathfunc::min {*}$top_ports],
-                      [tcl::mathfunc::max {*}$top_ports] - [tcl::mathfunc::min {*}$tile_ports])}]
-  set offset [expr {[tcl::mathop::+ {*}$tile_ports] / [llength $tile_ports] -
-                    [tcl::mathop::+ {*}$top_ports] / [llength $top_ports]}]
-  puts [format "clock: figures pair top_port_registers/tile_port_registers skew_ps %.1f offset_ps %.1f" $skew $offset]
+  report_pair top_port_registers/tile_port_registers $top_ports $tile_ports
+  report_pair top_port_registers/tile_registers $top_ports $tile_registers
 }

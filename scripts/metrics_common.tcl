@@ -66,19 +66,18 @@ proc check_annotation {} {
       ![regexp {Found (\d+) partially unannotated drivers\.} $report -> partial]} {
     error "cannot parse report_parasitic_annotation:\n[string range $report 0 400]"
   }
-  set section ""
+  set partly ""
   set missing [dict create]
   set unconnected 0
   foreach line [split $report \n] {
     if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
-      set section [expr {$partly eq "" ? "whole" : "partial"}]
       continue
     }
     set name [string trim $line]
     if {$name eq ""} {
       continue
     }
-    if {$section eq "whole" && ![driver_has_loads $name]} {
+    if {$partly eq "" && ![driver_has_loads $name]} {
       incr unconnected
       continue
     }
@@ -86,9 +85,9 @@ proc check_annotation {} {
     set owner top
     if {[regexp {^((?:[^/\\]|\\.)+)/} $name -> head] && [llength [get_cells -quiet $head]] &&
         [get_property [get_cells $head] ref_name] eq "dcg_tile"} {
-      set owner $head
+      set owner [get_full_name [get_cells $head]]
     }
-    dict lappend missing $owner "$name ($section)"
+    dict lappend missing $owner [expr {$partly eq "" ? $name : "$name (partly)"}]
   }
   if {[dict size $missing]} {
     set lines {}

@@ -6,7 +6,7 @@ import sys
 
 WINDOW_FIGURES = ("full_start_ns", "full_end_ns", "idle_start_ns", "idle_end_ns")
 SAIF_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$\[\]\\.]*$")
-SAIF_NET = re.compile(r"\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ \d+\) \(TX \d+\) \(TB \d+\) \(TC (\d+)\)\)")
+SAIF_NET = re.compile(r"\((\S+) \(T0 (\d+)\) \(T1 (\d+)\)(?: \(T[ZXB] \d+\))* \(TC (\d+)\)\)")
 
 
 def fail(message):
@@ -14,7 +14,7 @@ def fail(message):
     sys.exit(1)
 
 
-# Window bounds from the FIGURE lines of a bench log
+# Read the window bounds from the FIGURE lines of a bench log
 def windows(arguments):
     try:
         text = open(arguments.log).read()
@@ -76,7 +76,7 @@ def sta_name(name):
     return escaped.replace("\\", "\\\\")
 
 
-# Activity between two cumulative SAIF files, under one scope, as a SAIF file rooted at the design
+# Subtract two cumulative SAIF files under one scope, and write the window rooted at the design
 def difference(arguments):
     start, start_time, unit = read_saif(arguments.start)
     end, end_time, end_unit = read_saif(arguments.end)
@@ -129,6 +129,15 @@ def difference(arguments):
           f"{toggles} toggles in {duration} {unit}")
 
 
+# Count the toggles of a window's SAIF file
+def check(arguments):
+    nets, duration, unit = read_saif(arguments.saif)
+    toggles = sum(count for _, count in nets.values())
+    if toggles == 0:
+        fail(f"no toggle in {arguments.saif}")
+    print(f"power_activity: {arguments.saif}: {len(nets)} nets, {toggles} toggles in {duration} {unit}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -140,9 +149,13 @@ def main():
     subtracting.add_argument("--scope", required=True)
     subtracting.add_argument("--root", required=True)
     subtracting.add_argument("--out", required=True)
+    checking = commands.add_parser("check")
+    checking.add_argument("saif")
     arguments = parser.parse_args()
     if arguments.command == "windows":
         windows(arguments)
+    elif arguments.command == "check":
+        check(arguments)
     else:
         difference(arguments)
 

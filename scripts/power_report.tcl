@@ -35,15 +35,17 @@ set limit [setting POWER_LIMIT_PCT]
 if {$level ni {tile top}} { error "power_report: POWER_LEVEL is $level, expected tile or top" }
 set constraints [file join [file dirname [info script]] .. flow constraints]
 
-# Link the tile netlist, alone or in the top's, flat
+# Read the kit at TT
+# Its libraries put timing groups on output ports, which draws one warning each. Those are left out of the check.
 puts "power_report: $level level at TT"
 sta::redirect_string_begin
 read_kit_liberty TT
 set output [sta::redirect_string_end]
-# The kit's timing groups on output ports are a known quirk of its libraries and are left out of the check.
 set warnings [regexp -all -inline -line {^Warning.*$} $output]
 set quirks [regexp -all -inline -line {^Warning.*timing group from output port\.$} $output]
 if {[llength $warnings] != [llength $quirks]} { error "power_report: reading the kit gave warnings:\n[join $warnings \n]" }
+
+# Link the tile netlist, alone or in the top's, flat
 read_verilog $tile_netlist
 if {$level eq "top"} {
   set top_netlist [readable [setting POWER_TOP_NETLIST]]
@@ -56,7 +58,7 @@ if {$level eq "top"} {
   link_design dcg_tile
 }
 
-# Parasitics, the top's once and the tile's on each instance
+# Read the parasitics, the top's once and the tile's on each instance
 if {$level eq "top"} {
   puts "power_report: reading $top_spef"
   strictly "reading $top_spef" { read_spef $top_spef }
@@ -70,7 +72,7 @@ if {$level eq "top"} {
   strictly "reading $tile_spef" { read_spef $tile_spef }
 }
 
-# Functional constraints with the built clock trees
+# Read the functional constraints, with the clock trees as built
 if {$level eq "top"} {
   strictly "reading dcg.func.sdc" { read_sdc [file join $constraints dcg.func.sdc] }
 } else {
@@ -78,7 +80,7 @@ if {$level eq "top"} {
 }
 set_propagated_clock [all_clocks]
 
-# Pins that must carry simulated activity
+# Collect the pins that must carry simulated activity
 set leaf_pins {}
 foreach cell [get_cells -hierarchical *] {
   if {[get_property $cell is_hierarchical]} continue
@@ -97,27 +99,28 @@ set gates [llength $enable_pins]
 if {!$gates} { error "power_report: no clock gate enable in the netlist" }
 puts "power_report: [llength $leaf_pins] cell pins, [llength $register_pins] register pins, $gates clock gates"
 
-# Power of one window
+# Measure the power of one window
 proc window_power {name saif} {
   puts "power_report: $name window activity from $saif"
   strictly "reading $saif" { read_saif -scope $::root $saif }
 
   # Count annotated pins, and stop when a register or a clock gate enable went without
+  # Pins on an ungated clock net report the clock's own activity, which the simulation gives them too, so they count.
   set annotated 0
   set active 0
   foreach pin $::leaf_pins {
     lassign [get_property $pin activity] density duty origin
-    if {$origin eq "saif"} {
+    if {$origin in {saif clock}} {
       incr annotated
       if {$density > 0} { incr active }
     }
   }
   set missing {}
   foreach pin [concat $::register_pins $::enable_pins] {
-    if {[lindex [get_property $pin activity] 2] ne "saif"} { lappend missing [get_full_name $pin] }
+    if {[lindex [get_property $pin activity] 2] ni {saif clock}} { lappend missing [get_full_name $pin] }
   }
   set share [expr {100.0 * $annotated / [llength $::leaf_pins]}]
-  puts [format "power_report: %s window: %d of %d cell pins annotated (%.1f%%), %d of them toggling" \
+  puts [format "power_report: %s window: %d of %d cell pins annotated (%.1f%%), %d toggling in the simulation" \
     $name $annotated [llength $::leaf_pins] $share $active]
   if {[llength $missing]} {
     error "power_report: $name window: [llength $missing] register and clock gate pins not annotated, such as\
@@ -125,8 +128,9 @@ proc window_power {name saif} {
   }
   if {!$active} { error "power_report: $name window: no annotated pin toggles" }
 
-  # Total and tile power from the report
+  # Read the total and the tiles' power from the report
   set report [strictly "report_power, $name window" { report_power -digits 6 }]
+  puts $report
   if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $report -> internal switching leakage total]
       || ![string is double -strict $total] || $total <= 0} {
     error "power_report: $name window: cannot parse the total from report_power:\n$report"
@@ -157,7 +161,7 @@ set root [expr {$level eq "top" ? "dcg" : "dcg_tile"}]
 set full [window_power full $full_saif]
 set idle [window_power idle $idle_saif]
 
-# Ratio against the limit
+# Compare the ratio with the limit
 set ratio [expr {100.0 * $idle / $full}]
 set verdict [expr {$ratio <= $limit ? "MET" : "MISSED"}]
 puts [format "power_report: FIGURE idle_power_ratio_pct %.2f (%s level, limit %s%%, %s)" $ratio $level $limit $verdict]
