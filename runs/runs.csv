@@ -19,3 +19,5 @@ top-synth-fa,2026-12-20,top,place,-928.5,,,,,,33922,TAPS 4 with stand-in tile vi
 top-place-1,2026-12-20,top,place,-12.8,-43.2,12.1,0,,6104,42806,TAPS 4 with an empty adder map and -noabc; repair buffers adopted into their regions
 top-place-2,2026-12-20,top,place,-60.6,-4383.3,11.8,0,,7282,50914,TAPS 5; scan_enable timed at 1 ns in the flow constraints
 top-place-taps5c,2026-12-20,top,place,-50.8,-996.2,11.8,0,,7373,51626,clean rebuild of the flow as it stands; same as top-place-taps5b; reset-qualified increment enable of the reduction
+top-place-hubreset,2026-12-20,top,place,-52.5,-1059.2,11.9,0,,7349,51488,reset synchronizers in the hub and routed tile views; worst paths now start at cfg_step through the STEP decode to the 1040 increment registers with x1 and x2 drivers (no timing repair at placement)
+top-cts-1,2026-12-20,top,cts,1.3,0.0,8.4,,,,,tree balanced to the tiles' views (top registers 402-495 ps and tile pins 217-239 ps plus 197 ps inside at SS); before repair -111.2 ps setup and -93.0 ps hold

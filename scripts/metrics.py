@@ -334,10 +334,12 @@ def slvt(options):
 def utilization(options):
     def judge(tile, top):
         table = ["level         cell um2    area um2  utilization  target  deviation"]
+        # The target is the tile's; the top's own area is mostly channels and the hub, sized by wires.
         for name, record in (("tile", tile), ("top's own", top)):
             share = 100.0 * record["cell_um2"] / record["area_um2"]
+            target = f"{options.target:>6.0f}% {share - options.target:>+9.1f}" if name == "tile" else f"{'-':>7} {'-':>9}"
             table.append(f"{name:<10} {record['cell_um2']:>11.1f} {record['area_um2']:>11.1f} "
-                         f"{share:>11.1f}% {options.target:>6.0f}% {share - options.target:>+9.1f}")
+                         f"{share:>11.1f}% {target}")
         return table, []
 
     cell_metric(options, "utilization", "metrics_utilization.tcl", judge)
