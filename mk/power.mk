@@ -22,7 +22,7 @@ POWER_RUN = FLOW_HOME=$(FLOW_HOME) POWER_BUILD=$(POWER_BUILD) POWER_LEVEL=$(POWE
 
 .PHONY: metrics-idle-power metrics-idle-power-faults metrics-idle-power-estimate
 
-# The top level needs both levels' final databases and parasitics; POWER_LEVEL=tile measures the tile alone
+# The top level needs both levels' final databases and parasitics. POWER_LEVEL=tile measures the tile alone.
 metrics-idle-power: vectors
 	@$(POWER_RUN)
 
@@ -48,9 +48,9 @@ define power_fault
 total=$$((total + 1))
 endef
 
-# Bad inputs on the tile level, and a ratio over a limit that is required
-# The faults after the first reuse the clean run's activity, so that each runs the power report alone. The other
-# design's activity is the clean activity with every cell renamed.
+# Bad inputs on the tile level, and a missed limit that is required
+# Most faults reuse the clean run's activity and run the power report alone. The other design's activity is the clean
+# activity with every cell renamed.
 metrics-idle-power-faults: vectors
 	@mkdir -p $(POWER_FAULTS)
 	@echo "faults: clean tile run"

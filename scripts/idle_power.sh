@@ -12,7 +12,7 @@ cd "$root" || exit 1
 level=${POWER_LEVEL:-top}
 build=${POWER_BUILD:-build/power}/$level
 threads=${POWER_THREADS:-3}
-timeout_seconds=${POWER_TIMEOUT:-3600}
+timeout_seconds=${POWER_TIMEOUT:-5400}
 limit=${POWER_LIMIT_PCT:-15}
 require_met=${POWER_REQUIRE_MET:-0}
 deadline=$((SECONDS + timeout_seconds))
@@ -80,7 +80,7 @@ else
   run_step "the cell models" "$build/cells.log" python3 "$root/scripts/power_cells.py" --out "$build/cells.v" $libraries
   grep '^power_cells' "$build/cells.log"
 
-  # Build the bench on the netlists; the top level simulates the top's netlist, the tile level the top's RTL
+  # Build the bench on the netlists. The tile level keeps the top's RTL around the tile netlists.
   sources="$root/rtl/common/dcg_pkg.sv $build/cells.v $root/tb/cells/ICGx1_ASAP7_75t_L.v $build/dcg_tile.v"
   if [ "$level" = top ]; then
     sources="$sources $build/dcg.v"

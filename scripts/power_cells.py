@@ -88,7 +88,7 @@ def main():
     parser.add_argument("libraries", nargs="+")
     arguments = parser.parse_args()
 
-    # Keep cells whose outputs all have a function; the clock gates and latches come from elsewhere
+    # Keep the cells whose outputs all have a function. The clock gate's model is the bench's own.
     models = {}
     skipped = set()
     for path in arguments.libraries:

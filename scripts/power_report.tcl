@@ -128,15 +128,19 @@ proc window_power {name saif} {
   }
   if {!$active} { error "power_report: $name window: no annotated pin toggles" }
 
-  # Read the total and the tiles' power from the report
+  # Read the total from the report
   set report [strictly "report_power, $name window" { report_power -digits 6 }]
   puts $report
   if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $report -> internal switching leakage total]
       || ![string is double -strict $total] || $total <= 0} {
     error "power_report: $name window: cannot parse the total from report_power:\n$report"
   }
-  set tile_total 0.0
+  puts [format "power_report: %s window: total %.4f mW, internal %.4f mW, switching %.4f mW, leakage %.4f mW" \
+    $name [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
+
+  # Sum the tiles' rows at the top
   if {$::level eq "top"} {
+    set tile_total 0.0
     set report [strictly "report_power -instances, $name window" { report_power -instances $::tiles -digits 6 }]
     set rows 0
     foreach line [split $report \n] {
@@ -146,14 +150,10 @@ proc window_power {name saif} {
       }
     }
     if {$rows != 16} { error "power_report: $name window: $rows tile rows in report_power -instances, expected 16:\n$report" }
-  } else {
-    set tile_total $total
+    puts [format "power_report: %s window: tiles %.4f mW (%.1f%%), top's own %.4f mW (%.1f%%)" $name \
+      [expr {$tile_total * 1e3}] [expr {100 * $tile_total / $total}] \
+      [expr {($total - $tile_total) * 1e3}] [expr {100 * ($total - $tile_total) / $total}]]
   }
-  puts [format "power_report: %s window: total %.4f mW, internal %.4f mW, switching %.4f mW, leakage %.4f mW" \
-    $name [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
-  puts [format "power_report: %s window: tiles %.4f mW (%.1f%%), top's own %.4f mW (%.1f%%)" $name \
-    [expr {$tile_total * 1e3}] [expr {100 * $tile_total / $total}] \
-    [expr {($total - $tile_total) * 1e3}] [expr {100 * ($total - $tile_total) / $total}]]
   return $total
 }
 
