@@ -276,3 +276,67 @@ For your own simulations with the clock gates, ``tb/cells/ICGx1_ASAP7_75t_L.v``
 models the kit's gate.
 The sign-off tool brings its own cell models, so this file is not part of the
 design files.
+
+Project checks after layout
+---------------------------
+
+These checks cover what the sign-off tool does not measure.
+Each one fails when it cannot run, and each has a target that runs it on bad
+inputs and passes only when every one of them is caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+     - Bad inputs (target)
+   * - ``check-scan-shift``
+     - writes both netlists from the routed databases, traces every chain
+       from its ``scan_in`` port (tile chains inside the top's), and shifts a
+       random pattern longer than the longest chain through all chains at
+       once in Verilator, in shift mode, comparing every bit
+     - a cut chain, a flop left off its chain, a flop clocked on the wrong
+       edge, a netlist line the parser does not know
+       (``check-scan-shift-faults``)
+   * - ``check-reset-x``
+     - runs the RTL in Icarus with every flop unknown, applies the power-up
+       reset sequence and checks that ``code_valid``, ``code``, ``pready``,
+       ``pslverr`` and ``scan_out`` are known in reset and for the following
+       idle cycles
+     - the error flag of the register file without its reset
+       (``check-reset-x-faults``, in CI)
+   * - ``metrics-flat-timing``
+     - times both netlists flat in OpenSTA with the top's extraction and the
+       tile's once per instance, each corner in its own session, in both
+       modes
+     - a missing extraction, one of the wrong design, an unannotated tile
+       (``metrics-faults``)
+   * - ``metrics-clock``
+     - reports insertion delay and skew of the tile alone, of the top's
+       registers, of every tile instance in the flat chip, and between the
+       top's and the tiles' port registers
+     - a constraint that matches nothing, missing views
+   * - ``metrics-slvt``, ``metrics-utilization``
+     - SLVT share of each level and of the flat chip (limit 32%), and
+       utilization of the routed tile (target 58%)
+     - a database without cells, a truncated database, a top without tiles
+   * - ``metrics-idle-power``
+     - simulates the workload on the netlists, takes the activity of the
+       full-load and idle windows, and reports power at TT on the extracted
+       parasitics and their ratio (limit 15%)
+     - a bench log without the idle window, activity of another design, no
+       activity, missing parasitics, a time-out
+       (``metrics-idle-power-faults``)
+
+Known gaps in these checks:
+
+* The scan check takes its expected output from the chain that it traces in
+  the same netlist, so two flops swapped within a chain still pass.
+* Verilator is two-state, so the scan check cannot see unknown values.
+* The scan check's bad inputs damage the tile's netlist only, because each
+  build of the top takes about four minutes.
+* Flat timing reads the top's constraints, whose port budgets count from the
+  mean arrival of every register of the flat chip, the tiles' included. The
+  sign-off tool leaves the tiles out, so the budgets differ slightly.
+* The activity for the idle power ratio comes from a simulation without
+  delays, so glitch power is not counted.
