@@ -5,7 +5,7 @@ TOP_OPENROAD = TOP_BUILD=$(TOP_BUILD) THREADS=$(TOP_THREADS) DCG_TILE_VIEWS=$(DC
 	DCG_FLOW_SDC=$(TOP_ROOT)/flow/top/dcg.flow.sdc DCG_FUNC_SDC=$(TOP_ROOT)/flow/constraints/dcg.func.sdc \
 	DETAIL_PLACEMENT_ARGS="-max_displacement {200 100}" FLOW_HOME=$(FLOW_HOME) \
 	openroad -no_init -exit -threads $(TOP_THREADS)
-TOP_LATE_COMMON = $(TOP_CONFIG_INPUTS) $(TOP_ROOT)/mk/top_route.mk $(TOP_ROOT)/flow/top/corners.tcl $(TOP_ROOT)/flow/top/upper_rc.tcl \
+TOP_LATE_COMMON = $(TOP_CONFIG_INPUTS) $(TOP_ROOT)/flow/top/corners.tcl $(TOP_ROOT)/flow/top/upper_rc.tcl \
 	$(TOP_ROOT)/flow/top/legalize.tcl $(TOP_ROOT)/flow/top/dcg.flow.sdc $(wildcard $(TOP_ROOT)/flow/constraints/dcg.*.sdc) \
 	$(TOP_ROOT)/flow/common/asap7.tcl $(TOP_ROOT)/flow/common/checks.tcl \
 	$(DCG_TILE_VIEWS)/dcg_tile_ss.lib $(DCG_TILE_VIEWS)/dcg_tile_ff.lib
@@ -14,7 +14,7 @@ TOP_KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_20120
 TOP_KIT_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 DCG_TILE_GDS ?= $(TOP_ROOT)/build/tile/6_final.gds
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-eco top-final
 
 top-cts: top-place
 	@mkdir -p $(TOP_BUILD)/logs
@@ -25,11 +25,18 @@ top-route: top-cts
 	$(call top_run_stage,$(TOP_BUILD)/5_route.odb,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log $(TOP_ROOT)/flow/top/route.tcl,\
 	  $(TOP_LATE_COMMON) $(TOP_BUILD)/4_cts.odb.inputs $(TOP_ROOT)/flow/top/route.tcl)
 
+# Repair what the extraction of the routed database still shows, and route the changes
+top-eco: top-route
+	$(call top_run_stage,$(TOP_BUILD)/5_route.spef,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_extract.log $(TOP_ROOT)/flow/top/extract.tcl,\
+	  $(TOP_LATE_COMMON) $(TOP_BUILD)/5_route.odb.inputs $(TOP_ROOT)/flow/top/extract.tcl)
+	$(call top_run_stage,$(TOP_BUILD)/5_eco.odb,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_eco.log $(TOP_ROOT)/flow/top/eco.tcl,\
+	  $(TOP_LATE_COMMON) $(TOP_BUILD)/5_route.spef.inputs $(TOP_ROOT)/flow/top/eco.tcl)
+
 # The .lyt names its LEFs relative to the DEF's folder; from anywhere else KLayout drops the vias with only a warning, so
 # any warning but its note on the DEF's units stops the stage.
-top-final: top-route
+top-final: top-eco
 	$(call top_run_stage,$(TOP_BUILD)/6_final.odb,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log $(TOP_ROOT)/flow/top/final.tcl,\
-	  $(TOP_LATE_COMMON) $(TOP_BUILD)/5_route.odb.inputs $(TOP_ROOT)/flow/top/final.tcl)
+	  $(TOP_LATE_COMMON) $(TOP_BUILD)/5_eco.odb.inputs $(TOP_ROOT)/flow/top/final.tcl)
 	$(call top_run_stage,$(TOP_BUILD)/6_final.gds,\
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_KIT_LEFS) $(DCG_TILE_VIEWS)/dcg_tile.lef \

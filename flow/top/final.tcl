@@ -9,7 +9,7 @@ set_thread_count $::env(THREADS)
 # Write the final database
 # Extraction drops the router's patches, so the database and DEF are written
 # before it.
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 global_connect
 write_db $build/6_final.odb
 write_def $build/6_final.def
