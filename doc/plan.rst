@@ -329,6 +329,25 @@ Every gate is also open while its domain is in reset, since the resets are
 synchronous.
 The activity flops are clocked at the leaves, on the free clock.
 
+Clock trees
+-----------
+
+The tile's tree starts at its ``clk`` pin and has the three root gates as
+sinks of its root net, each with its own subtree below.
+Its insertion delay is about 197 ps at SS and 117 ps at FF, and the tile's
+views give it as the clock-tree path of the ``clk`` pin.
+
+The top's tree runs from ``clk`` on the north edge to the hub and out to the
+16 tile pins, the port registers in the strips and the hub's gates.
+The tree builder reads each tile's insertion from its view and drives the
+tile pin that much earlier, so that the tiles' registers and the top's see
+the same edge.
+After the tree the top's registers are clocked at 402 to 495 ps at SS, and
+the tile pins at 217 to 239 ps, which with the tile's own 197 ps lands
+inside the top's spread (run ``top-cts-1``).
+Clock wires are estimated on M6, since over the tiles only M6 and M7 are
+free to the top.
+
 Floorplan
 ---------
 
