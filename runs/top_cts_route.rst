@@ -1,0 +1,89 @@
+Top clock tree and routing
+==========================
+
+The top was rebuilt from synthesis on the views of the routed tile
+(``tile-route-1``), written one corner a session from the tile's constraints
+without a driving cell, and with the reset synchronizers moved from the north
+strip into the hub.
+Placement came out exactly as in the clean rebuild from another checkout,
+which shows the flow repeats at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Note
+   * - ``top-place-hubreset``
+     - -52.5
+     - -1,059.2
+     - +11.9
+     - ideal clocks, no timing repair in the place stage
+   * - ``top-cts-1``, before repair
+     - -111.2
+     - -12,074.6
+     - -93.0
+     - propagated clocks, placement parasitics
+   * - ``top-cts-1``
+     - +1.3
+     - 0.0
+     - +8.4
+     - after repair at both corners
+   * - ``top-route-1``, global route before repair
+     - -68.5
+     - -4,188.1
+     - -30.9
+     - global-route parasitics
+   * - ``top-route-1``, global route after repair
+     - -14.0
+     - -203.5
+     - -43.1
+     - 96 slew buffers, 1,088 hold buffers
+
+With the hub reset, the worst placed paths no longer start at the reset.
+They start at ``cfg_step`` in the hub and fan out through the STEP decode to
+the 1,040 increment registers, on x1 and x2 drivers with slews up to 190 ps,
+because the place stage repairs only slew and capacitance:
+
+.. code-block:: text
+
+   Startpoint: u_clk_end/cfg_step[1]$_SDFFE_PN0P_
+   Endpoint: u_reduction/increment[557]$_DFF_P_
+       10   34.3  191.5  116.1  397.6 v u_reduction/_31728_/Y (NOR2x2_ASAP7_75t_L)
+                                 -52.5   slack (VIOLATED)
+
+Timing repair after the tree sized them up and closed setup at +1.3 ps.
+
+The tree builder read each tile's insertion from its view (164 to 207 ps at
+SS) and drove the tile pins early:
+
+.. code-block:: text
+
+   4_cts: slow clk arrival at top sinks 401.6 to 495.3 ps over 7270
+   4_cts: slow clk arrival at tiles sinks 216.7 to 239.0 ps over 16
+
+With the tile's own 197 ps, the tiles' registers are clocked at about 414 to
+436 ps, inside the spread of the top's registers.
+The top's own skew of 94 ps at SS comes from the gated branches (the code
+bank and the hub gate) against the free one, which the builder padded with
+delay buffers.
+
+After global routing the worst setup paths run from ``scan_enable`` to the
+register file's ``pclk`` registers in the north strip, which only the flow's
+constraints time (sign-off holds ``scan_enable`` by case analysis in both
+modes).
+The worst hold paths are two scan links inside the code bank, from a register
+on the gated bank clock to one on the free clock, which repair left at
+-43.1 ps:
+
+.. code-block:: text
+
+   u_code_bank/code[207]$_SDFF_PN0_ -> u_code_bank/active$_DFF_P_   -43.1
+   u_code_bank/code[175]$_SDFF_PN0_ -> u_code_bank/tile_reset$_DFF_P_ -33.5
+
+Detailed routing then took 53 minutes for its first pass on 8 threads and
+left 28,577 violations, most of them end-of-line keep-outs, shorts and
+spacing on M2 and M3 in the standard-cell areas; the second pass took 55
+minutes and left 7,409.
