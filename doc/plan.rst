@@ -16,6 +16,13 @@ What the ports and registers do is specified in the interface page
 This page gives the units, the partitions, the pipelines, the clocks and the
 floorplan.
 
+The RTL is frozen at commit ``25ec1fe`` (``TAPS = 5``).
+Any later change to ``rtl/`` needs a reason from a timing or sign-off report,
+a review finding or a failing test, and is recorded with it in ``runs/``.
+The placed timing misses of the top were closed without an RTL change, by
+placing the reset synchronizers in the hub and by timing repair after the
+clock tree.
+
 Units
 -----
 

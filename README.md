@@ -11,9 +11,15 @@ pairs in the DAC's segment order. It is hardened on ASAP7 as a top level,
 phase.
 
 **The design is not signed off.** The tile is routed and passes sign-off
-(SIGNOFF PASS, run tile-signoff-1). The top is placed on the tile's views;
-its clock tree, routing and sign-off run are still to come, and
-signoff/pending lists every open item.
+(SIGNOFF PASS, run tile-signoff-1). The top has its clock tree and is in
+detailed routing for the first time (run top-route-1); its GDS and sign-off
+run are still to come, and signoff/pending lists every open item with its
+figure.
+
+The RTL is frozen at commit 25ec1fe. A later RTL change needs a reason from a
+report, a review or a failing test. The top's failing placed paths were fixed
+without one: the reset synchronizers moved into the hub, and repair after the
+clock tree sized up the STEP decode.
 
 ![Routed tile, 93.9 x 48.1 um](runs/images/dcg_tile_routed.png)
 
