@@ -118,7 +118,9 @@ and the verification page lists what each run checks.
      - After adaptation stops, and after an APB accumulator write, the
        sequencer makes one more pass, each entry read after the last update.
      - ``freeze`` (tables against accumulators after a freeze) and the idle
-       power ratio (not measured yet)
+       power ratio: 1.93% on the routed tile (``metrics-idle-power`` at tile
+       level, full window 9.78 mW, idle 0.19 mW); the top's figure needs its
+       routed netlist
    * - DR-13
      - Adaptation runs with D = 20 and STEP = 7 and is disabled. The
        regressor gate closes at once, so no edge clears the history, and the

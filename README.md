@@ -25,8 +25,8 @@ clock tree sized up the STEP decode.
 
 ## Targets and results
 
-Every figure comes from the RTL of commit 25ec1fe (`TAPS = 5`) and the run named
-beside it; runs/runs.csv holds every run and runs/*.rst the records. Only the
+Every figure comes from the frozen RTL of commit 25ec1fe (`TAPS = 5`) and the run
+named beside it; runs/runs.csv holds every run and runs/*.rst the records. Only the
 tile is signed off.
 
 | Target | Specification | Measured | Run |
@@ -34,18 +34,21 @@ tile is signed off.
 | Throughput | 16 samples a cycle | 16.000 | bench `workload` (signoff `bench`) |
 | Latency, sample to code | at most 13 cycles | 8 | bench `workload` |
 | Compute clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps | routed and extracted: setup +136.0 ps at SS, hold +6.6 ps at FF, skew 29.0 ps | tile-signoff-1 (SIGNOFF PASS) |
-| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | placed setup WNS -25.9 ps, TNS -68.9 ps, hold +11.8 ps at SS (ideal clock); -50.8 ps in a second placement, on the reduction's reset-qualified enable | top-place-taps5, top-place-taps5b |
-| Hold at SS and FF, 8 ps | no negative slack | tile +6.6 ps at FF; top not measured (needs its tree) | tile-signoff-1 |
+| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | after the clock tree and repair: setup +1.3 ps at SS, hold +8.4 ps at FF (placement parasitics); after global route -14.0 ps and -43.1 ps, not yet extracted | top-cts-1, top-route-1 |
+| Hold at SS and FF, 8 ps | no negative slack | tile +6.6 ps at FF; top +8.4 ps after its tree, -43.1 ps on two scan links after global route | tile-signoff-1, top-cts-1 |
 | Tile size | about 24,000 cells (ceiling 48,000) | 14,831 cells at synthesis, `TAPS = 5` | tile-synth-taps5 |
 | Top's own size | about 17,000 cells (ceiling 34,000) | 44,457 cells at synthesis without buffers and ties (48,857 with them), at `TAPS = 5` with ABC's adders; over the estimate and the ceiling, within sign-off's size bar of 1.5 times | top-synth-taps5 |
 | Tile utilization | 58% routed | 53.0% routed (core sized for 15% growth, tile grew 4.3%) | tile-route-1 |
 | Top outline | roughly square, channels at most 12 um | 329.3 x 371.5 um, channels and strips 11.84 to 11.95 um | check-top-floorplan |
 | Routing layers | tile M1 to M5, top M2 to M7, M8 and M9 power | held by the flow and checked | check-tile-floorplan, check-top-floorplan |
 | Global-route overflow | none | tile 0, top 0 (hub usage 72% mean) | tile-place-taps5, top-place-taps5 |
-| SLVT share | at most 32% of cells | tile 22.0% placed; top not measured | tile-place-taps5 |
+| SLVT share | at most 32% of cells | tile 21.1% routed; top's own 16.5% placed; flat 20.3% | metrics-slvt on tile-route-1 and the placed top |
 | Static IR drop | 0.5% tile, 2.5% top | tile 0.30%; top not measured (needs routing) | tile-signoff-1 |
-| Idle power | at most 15% of full load | not measured (needs the final netlists); tile 7.16 mW on the workload | tile-signoff-1 |
+| Idle power | at most 15% of full load | tile 1.93% (9.78 mW full, 0.19 mW idle); top not measured on its routed netlist | metrics-idle-power on tile-route-1 |
 | Bench, coverage, mutants, gate simulation | sign-off's bars | pass at both levels (gate simulation on the tile) | `make ci`, tile-signoff-1 |
+| Scan shift | every chain shifts every bit | tile 2 chains of 1,079 flops; top 9 chains, 41,877 flops, all pass on the routed tile and the placed top | check-scan-shift |
+| Reset, four-state | no control output unknown after reset | pass (`code_valid`, `code`, `pready`, `pslverr`, `scan_out`) | check-reset-x, in CI |
+| Coverage | at least 90% of lines and branches | 100% of lines and branches at both levels | `make ci` (signoff `coverage`) |
 
 ## Using the repository
 
@@ -62,7 +65,11 @@ needs it and writes none of its checks.
 | `make tile-place`, `make tile-abstract` | the tile through placement, and its LEF and Liberty views |
 | `make tile-final` | the tile's clock tree, routing, GDS and views from the routed database |
 | `signoff run signoff/dcg_tile.toml` | the tile's whole sign-off run, on the routed tile |
-| `make top-place` | the top through placement on the tile's views |
+| `make top-place`, `make top-final` | the top through placement on the tile's views, and on to its clock tree, routing, ECO, extraction and GDS |
+| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and every project check below |
+| `make check-scan-shift`, `make check-reset-x` | scan shift through every chain of both routed netlists; the four-state reset run |
+| `make metrics-flat-timing`, `metrics-clock`, `metrics-slvt`, `metrics-utilization`, `metrics-idle-power` | flat timing, clock arrival across the hierarchy, SLVT share, utilization and the idle power ratio, on the final databases |
+| `make check-scan-shift-faults`, `check-reset-x-faults`, `metrics-faults`, `metrics-idle-power-faults` | each project check on bad inputs, which must fail |
 
 Create `build/` as a link to a folder of your own before a long run, for
 example `ln -s /var/cache/dcg-build build`.
