@@ -34,9 +34,13 @@ top-eco: top-route
 
 # The .lyt names its LEFs relative to the DEF's folder; from anywhere else KLayout drops the vias with only a warning, so
 # any warning but its note on the DEF's units stops the stage.
-top-final: top-eco
-	$(call top_run_stage,$(TOP_BUILD)/6_final.odb,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log $(TOP_ROOT)/flow/top/final.tcl,\
-	  $(TOP_LATE_COMMON) $(TOP_BUILD)/5_eco.odb.inputs $(TOP_ROOT)/flow/top/final.tcl)
+# The ECO stage is not part of the flow until it has run once
+TOP_ECO ?= 0
+TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),5_eco.odb,5_route.odb)
+
+top-final: $(if $(filter 1,$(TOP_ECO)),top-eco,top-route)
+	$(call top_run_stage,$(TOP_BUILD)/6_final.odb,TOP_FINAL_SOURCE=$(TOP_BUILD)/$(TOP_ROUTED) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log $(TOP_ROOT)/flow/top/final.tcl,\
+	  $(TOP_LATE_COMMON) $(TOP_BUILD)/$(TOP_ROUTED).inputs $(TOP_ROOT)/flow/top/final.tcl)
 	$(call top_run_stage,$(TOP_BUILD)/6_final.gds,\
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_KIT_LEFS) $(DCG_TILE_VIEWS)/dcg_tile.lef \

@@ -9,12 +9,7 @@ set_thread_count $::env(THREADS)
 # Write the final database
 # Extraction drops the router's patches, so the database and DEF are written
 # before it.
-# A first pass without the ECO can name the routed database in TOP_FINAL_SOURCE.
-if {[info exists ::env(TOP_FINAL_SOURCE)]} {
-  read_db $::env(TOP_FINAL_SOURCE)
-} else {
-  read_db $build/5_eco.odb
-}
+read_db $::env(TOP_FINAL_SOURCE)
 global_connect
 write_db $build/6_final.odb
 write_def $build/6_final.def
