@@ -85,5 +85,23 @@ on the gated bank clock to one on the free clock, which repair left at
 
 Detailed routing then took 53 minutes for its first pass on 8 threads and
 left 28,577 violations, most of them end-of-line keep-outs, shorts and
-spacing on M2 and M3 in the standard-cell areas; the second pass took 55
-minutes and left 7,409.
+spacing on M2 and M3 in the standard-cell areas.
+The following passes left 7,409, 6,528, 764, 137 and then 47 to 49 from the
+fifth pass on, each of those passes taking about a minute and a half:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 47.
+   Viol/Layer          M3
+   Metal Spacing        7
+   Short               40
+
+All 48 markers of the tenth pass's report are between a signal and VDD or VSS
+on M3, and 47 of them lie in the hub (x 133 to 210 um, y 136 to 223 um).
+There the signal tracks on M3 meet the landing pads of the grid's via stacks
+from the M2 rails to the M7 straps, which stand every 10.8 um along every
+row, and the router cannot move a supply wire.
+The tile routes clean with the same kind of stacks at its lower density.
+The next pass has to give the hub's M3 more room: fewer stacks in the hub
+(a wider M7 pitch there, or stacks to an M5 strap only), or a lower global
+route capacity on M3 in the hub so that the signals leave it for M4 and up.
