@@ -22,8 +22,10 @@ top-cts: top-place
 	  $(TOP_LATE_COMMON) $(TOP_BUILD)/3_place.odb.inputs $(TOP_ROOT)/flow/top/cts.tcl)
 
 top-route: top-cts
-	$(call top_run_stage,$(TOP_BUILD)/5_route.odb,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log $(TOP_ROOT)/flow/top/route.tcl,\
+	$(call top_run_stage,$(TOP_BUILD)/5_1_grt.odb,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log $(TOP_ROOT)/flow/top/route.tcl,\
 	  $(TOP_LATE_COMMON) $(TOP_BUILD)/4_cts.odb.inputs $(TOP_ROOT)/flow/top/route.tcl)
+	$(call top_run_stage,$(TOP_BUILD)/5_route.odb,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_route.log $(TOP_ROOT)/flow/top/droute.tcl,\
+	  $(TOP_LATE_COMMON) $(TOP_BUILD)/5_1_grt.odb.inputs $(TOP_ROOT)/flow/top/droute.tcl)
 
 # Repair what the extraction of the routed database still shows, and route the changes
 top-eco: top-route

@@ -18,6 +18,17 @@ set_dont_use $kit_dont_use
 # tiles' bump straps.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# Thin out M2 and M3 in the hub
+# The grid's via stacks from the M2 rails to the M7 straps land on M3 every
+# 10.8 um along every row. In the dense hub the router left 47 signal shorts
+# and spacing markers against them on M3 (run top-route-1), so the global
+# route gives the hub's lower layers less room and sends signals up.
+set hub [lindex [[[ord::get_db_block] findRegion hub] getBoundaries] 0]
+set hub_box [list [expr {[$hub xMin] / 1000.0}] [expr {[$hub yMin] / 1000.0}] \
+  [expr {[$hub xMax] / 1000.0}] [expr {[$hub yMax] / 1000.0}]]
+set_global_routing_region_adjustment $hub_box -layer M2 -adjustment 0.4
+set_global_routing_region_adjustment $hub_box -layer M3 -adjustment 0.45
 pin_access
 utl::teeStringBegin
 global_route -congestion_iterations 30 -verbose \
@@ -58,36 +69,9 @@ filler_placement $fill
 global_connect
 check_placement -verbose
 
-# Route in detail
-utl::teeStringBegin
-detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
-set route_log [utl::teeStringEnd]
-set counts [lmap {- count} [regexp -all -inline -line {Number of violations = (\d+)} $route_log] {set count}]
-if {![llength $counts]} {
-  error "route: no violation count in the detailed route's report"
-}
-puts "route: violations by iteration: [join $counts {, }]"
-dict set figures router_violations [lindex $counts end]
-
-# Find unrouted nets
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    puts "route: [$net getName] has no wire"
-    incr unrouted
-  }
-}
-dict set figures unrouted_nets $unrouted
-write_db $build/5_route.odb
-write_summary $reports/5_route.summary $figures
-
-# Stop on a route that did not close
-if {[lindex $counts end] > 0} {
-  error "route: detailed routing ended with [lindex $counts end] violations (by iteration: [join $counts {, }])"
-}
-if {$unrouted} {
-  error "route: $unrouted nets without wires"
-}
+# Save the global route
+# Detailed routing runs in a session of its own, from this database and its
+# guides, so that a stopped router loses only its own work.
+write_guides $build/5_1_grt.guide
+write_db $build/5_1_grt.odb
+write_summary $reports/5_1_grt.summary $figures
