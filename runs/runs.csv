@@ -21,7 +21,7 @@ top-place-2,2026-12-20,top,place,-60.6,-4383.3,11.8,0,,7282,50914,TAPS 5; scan_e
 top-place-taps5c,2026-12-20,top,place,-50.8,-996.2,11.8,0,,7373,51626,clean rebuild of the flow as it stands; same as top-place-taps5b; reset-qualified increment enable of the reduction
 top-place-hubreset,2026-12-20,top,place,-52.5,-1059.2,11.9,0,,7349,51488,reset synchronizers in the hub and routed tile views; worst paths now start at cfg_step through the STEP decode to the 1040 increment registers with x1 and x2 drivers (no timing repair at placement)
 top-cts-1,2026-12-20,top,cts,1.3,0.0,8.4,,,,,tree balanced to the tiles' views (top registers 402-495 ps and tile pins 217-239 ps plus 197 ps inside at SS); before repair -111.2 ps setup and -93.0 ps hold
-top-route-1,2026-12-21,top,global route,-14.0,-203.5,-43.1,0,,,,after repair at global route (96 slew and 1088 hold buffers); detailed routing left 28577 violations after its first pass and 7409 after its second
+top-route-1,2026-12-21,top,global route,-14.0,-203.5,-43.1,0,,,,after repair at global route (96 slew and 1088 hold buffers); detailed routing left 28577 violations after its first pass, 7409 after its second and 47 from the sixth (signal to supply on M3 in the hub), then ran out of memory at 44 GB with nothing written
 clean-tile-1,2026-12-21,tile,final,136.0,0.0,6.6,0,,2212.4,15123,tile rebuilt from a clean checkout by make tile-final at 8 threads; same figures and identical views as tile-route-1
 clean-top-place-1,2026-12-21,top,place,-52.5,-1059.2,11.9,0,,7349,51488,top placed from the same clean checkout on its own tile views; same figures as top-place-hubreset
 idle-power-tile-1,2026-12-21,tile,power,,,,,,,,metrics-idle-power at tile level on tile-route-1: full window 9.7769 mW and idle 0.1883 mW at TT; ratio 1.93%

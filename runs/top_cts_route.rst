@@ -102,6 +102,25 @@ There the signal tracks on M3 meet the landing pads of the grid's via stacks
 from the M2 rails to the M7 straps, which stand every 10.8 um along every
 row, and the router cannot move a supply wire.
 The tile routes clean with the same kind of stacks at its lower density.
-The next pass has to give the hub's M3 more room: fewer stacks in the hub
-(a wider M7 pitch there, or stacks to an M5 strap only), or a lower global
-route capacity on M3 in the hub so that the signals leave it for M4 and up.
+
+The run never finished.
+From about the tenth pass on, each pass took up to ten minutes and the router
+grew from 23 GB to 44 GB, until the kernel stopped it for want of memory,
+2 hours 10 minutes into detailed routing and with nothing written:
+
+.. code-block:: text
+
+   elapsed time = 00:09:51, memory = 39627.61 (MB).
+   Out of memory: Killed process 7201 (openroad.bin) total-vm:45001888kB, anon-rss:43982564kB
+
+The route stage is now split.
+The global route, its repair and the fill are saved with their guides
+(``5_1_grt.odb``), and detailed routing runs from them in a session of its
+own that stops after ten passes, so that a run ends with a database and its
+markers.
+The global route also gives the hub's M2 and M3 less room (adjustments of
+0.4 and 0.45 over the hub against 0.25 elsewhere), to send signals away from
+the via stacks.
+The hub's M3 needs more room: fewer stacks in the hub (a wider M7 pitch
+there, or stacks to an M5 strap only), or a lower global route capacity on
+M3 in the hub so that the signals leave it for M4 and up.
