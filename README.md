@@ -11,10 +11,14 @@ pairs in the DAC's segment order. It is hardened on ASAP7 as a top level,
 phase.
 
 **The design is not signed off.** The tile is routed and passes sign-off
-(SIGNOFF PASS, run tile-signoff-1). The top has its clock tree and is in
-detailed routing for the first time (run top-route-1); its GDS and sign-off
-run are still to come, and signoff/pending lists every open item with its
-figure.
+(SIGNOFF PASS, run tile-signoff-1). The top has its clock tree (run top-cts-1),
+and its netlist passes the sign-off's logic groups (size, structure,
+crossings, equivalence with synthesis and RTL, gate simulation, macros and
+levels; runs/top_logic_signoff.rst). Its first detailed route came down to
+47 markers, signal to supply on M3 at the hub's via stacks, and then ran out
+of memory before writing anything (run top-route-1, runs/top_cts_route.rst).
+The top's GDS and its whole sign-off run are still to come, and
+signoff/pending lists every open item with its figure.
 
 The RTL is frozen at commit 25ec1fe. A later RTL change needs a reason from a
 report, a review or a failing test. The top's failing placed paths were fixed
@@ -34,7 +38,7 @@ tile is signed off.
 | Throughput | 16 samples a cycle | 16.000 | bench `workload` (signoff `bench`) |
 | Latency, sample to code | at most 13 cycles | 8 | bench `workload` |
 | Compute clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps | routed and extracted: setup +136.0 ps at SS, hold +6.6 ps at FF, skew 29.0 ps | tile-signoff-1 (SIGNOFF PASS) |
-| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | after the clock tree and repair: setup +1.3 ps at SS, hold +8.4 ps at FF (placement parasitics); after global route -14.0 ps and -43.1 ps, not yet extracted | top-cts-1, top-route-1 |
+| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | after the clock tree and repair: setup +1.3 ps at SS, hold +8.4 ps at FF (placement parasitics); after global route -14.0 ps and -43.1 ps; not routed yet | top-cts-1, top-route-1 |
 | Hold at SS and FF, 8 ps | no negative slack | tile +6.6 ps at FF; top +8.4 ps after its tree, -43.1 ps on two scan links after global route | tile-signoff-1, top-cts-1 |
 | Tile size | about 24,000 cells (ceiling 48,000) | 14,831 cells at synthesis, `TAPS = 5` | tile-synth-taps5 |
 | Top's own size | about 17,000 cells (ceiling 34,000) | 44,457 cells at synthesis without buffers and ties (48,857 with them), at `TAPS = 5` with ABC's adders; over the estimate and the ceiling, within sign-off's size bar of 1.5 times | top-synth-taps5 |
