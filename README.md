@@ -18,7 +18,9 @@ levels; runs/top_logic_signoff.rst). Its first detailed route came down to
 47 markers, signal to supply on M3 at the hub's via stacks, and then ran out
 of memory before writing anything (run top-route-1, runs/top_cts_route.rst).
 The top's GDS and its whole sign-off run are still to come, and
-signoff/pending lists every open item with its figure.
+signoff/pending lists every open item with its figure. `make signoff` has
+rebuilt the tile and the top's placement from a clean checkout with the same
+figures (runs/make_signoff.rst), and has not yet run to its end.
 
 The RTL is frozen at commit 25ec1fe. A later RTL change needs a reason from a
 report, a review or a failing test. The top's failing placed paths were fixed
