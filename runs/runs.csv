@@ -25,3 +25,4 @@ top-route-1,2026-12-21,top,global route,-14.0,-203.5,-43.1,0,,,,after repair at 
 clean-tile-1,2026-12-21,tile,final,136.0,0.0,6.6,0,,2212.4,15123,tile rebuilt from a clean checkout by make tile-final at 8 threads; same figures and identical views as tile-route-1
 clean-top-place-1,2026-12-21,top,place,-52.5,-1059.2,11.9,0,,7349,51488,top placed from the same clean checkout on its own tile views; same figures as top-place-hubreset
 idle-power-tile-1,2026-12-21,tile,power,,,,,,,,metrics-idle-power at tile level on tile-route-1: full window 9.7769 mW and idle 0.1883 mW at TT; ratio 1.93%
+top-route-2,2026-12-21,top,global route,-3.7,-5.1,-1.4,0,,,,hub's M2 and M3 global-route adjustment 0.4 and 0.45; -90.8 ps and -51.7 ps before repair; 614 hold buffers; saved with its guides; detailed routing capped at ten passes not finished in this pass

@@ -41,6 +41,16 @@ which shows the flow repeats at 8 threads.
      - -203.5
      - -43.1
      - 96 slew buffers, 1,088 hold buffers
+   * - ``top-route-2``, global route before repair
+     - -90.8
+     - -5,633.2
+     - -51.7
+     - hub's M2 and M3 thinned
+   * - ``top-route-2``, global route after repair
+     - -3.7
+     - -5.1
+     - -1.4
+     - 614 hold buffers
 
 With the hub reset, the worst placed paths no longer start at the reset.
 They start at ``cfg_step`` in the hub and fan out through the STEP decode to
@@ -124,3 +134,10 @@ the via stacks.
 The hub's M3 needs more room: fewer stacks in the hub (a wider M7 pitch
 there, or stacks to an M5 strap only), or a lower global route capacity on
 M3 in the hub so that the signals leave it for M4 and up.
+
+The second run, with the hub's M2 and M3 thinned, had no overflow either.
+Its detours cost 22 ps of setup before repair, but repair then left only
+-3.7 ps of setup and -1.4 ps of hold, against -14.0 ps and -43.1 ps in the
+first run; the two code-bank scan links no longer appear.
+Its global route is saved with its guides (``5_1_grt.odb``), and its detailed
+routing had not finished when this pass ended.
