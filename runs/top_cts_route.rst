@@ -139,5 +139,7 @@ The second run, with the hub's M2 and M3 thinned, had no overflow either.
 Its detours cost 22 ps of setup before repair, but repair then left only
 -3.7 ps of setup and -1.4 ps of hold, against -14.0 ps and -43.1 ps in the
 first run; the two code-bank scan links no longer appear.
-Its global route is saved with its guides (``5_1_grt.odb``), and its detailed
-routing had not finished when this pass ended.
+Its global route is saved with its guides (``5_1_grt.odb``).
+Its first detailed pass counted about a third fewer markers at the same
+points (2,000 at 20% and 4,125 at 30%, against 3,152 and 5,666 in the first
+run), and had not finished when this pass of work ended.
