@@ -40,8 +40,8 @@ tile is signed off.
 | Throughput | 16 samples a cycle | 16.000 | bench `workload` (signoff `bench`) |
 | Latency, sample to code | at most 13 cycles | 8 | bench `workload` |
 | Compute clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps | routed and extracted: setup +136.0 ps at SS, hold +6.6 ps at FF, skew 29.0 ps | tile-signoff-1 (SIGNOFF PASS) |
-| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | after the clock tree and repair: setup +1.3 ps at SS, hold +8.4 ps at FF (placement parasitics); after global route -14.0 ps and -43.1 ps; not routed yet | top-cts-1, top-route-1 |
-| Hold at SS and FF, 8 ps | no negative slack | tile +6.6 ps at FF; top +8.4 ps after its tree, -43.1 ps on two scan links after global route | tile-signoff-1, top-cts-1 |
+| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | after the clock tree and repair: setup +1.3 ps at SS, hold +8.4 ps at FF (placement parasitics); after global route and repair -3.7 ps and -1.4 ps with the hub's M2 and M3 thinned; not routed yet | top-cts-1, top-route-2 |
+| Hold at SS and FF, 8 ps | no negative slack | tile +6.6 ps at FF; top +8.4 ps after its tree, -1.4 ps after global route | tile-signoff-1, top-cts-1, top-route-2 |
 | Tile size | about 24,000 cells (ceiling 48,000) | 14,831 cells at synthesis, `TAPS = 5` | tile-synth-taps5 |
 | Top's own size | about 17,000 cells (ceiling 34,000) | 44,457 cells at synthesis without buffers and ties (48,857 with them), at `TAPS = 5` with ABC's adders; over the estimate and the ceiling, within sign-off's size bar of 1.5 times | top-synth-taps5 |
 | Tile utilization | 58% routed | 53.0% routed (core sized for 15% growth, tile grew 4.3%) | tile-route-1 |
