@@ -50,21 +50,23 @@ ci: lint signoff-function check-reset-x check-reset-x-faults tile-place check-ti
 # Both levels to GDS, then both sign-off runs and the project's own checks
 # The tile's views for the top come from its routed database. Every step runs
 # even after a failure, so that one pass shows every open item, and the
-# target fails at the end if any step did.
+# target fails at the end if any step did or any figure misses its limit. A
+# top route with markers is kept, so that sign-off's drc reports them
+# (TOP_ROUTE_ACCEPT_MARKERS, mk/top_route.mk).
 SIGNOFF_SCRIPTS = check-scan-shift check-reset-x metrics-flat-timing metrics-clock metrics-slvt \
   metrics-utilization metrics-idle-power
 
 signoff:
 	@mkdir -p build/signoff
 	$(MAKE) --no-print-directory tile-final
-	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-final TOP_ROUTE_ACCEPT_MARKERS=1
 	@failed=""; \
 	signoff run signoff/dcg_tile.toml -j 8 2>&1 | tee build/signoff/dcg_tile.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || failed="$$failed dcg_tile"; \
 	signoff run signoff/dcg.toml -j 8 2>&1 | tee build/signoff/dcg.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || failed="$$failed dcg"; \
 	for script in $(SIGNOFF_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
+	  $(MAKE) --no-print-directory $$script METRICS_REQUIRE_MET=1 POWER_REQUIRE_MET=1 || failed="$$failed $$script"; \
 	done; \
 	grep -h '^SIGNOFF' build/signoff/dcg_tile.log build/signoff/dcg.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
