@@ -21,27 +21,30 @@ top-cts: top-place
 	$(call top_run_stage,$(TOP_BUILD)/4_cts.odb,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log $(TOP_ROOT)/flow/top/cts.tcl,\
 	  $(TOP_LATE_COMMON) $(TOP_BUILD)/3_place.odb.inputs $(TOP_ROOT)/flow/top/cts.tcl)
 
-# The detailed route stops on any marker. With TOP_ROUTE_ACCEPT_MARKERS = 1 (a
+# The detailed routes stop on any marker. With TOP_ROUTE_ACCEPT_MARKERS = 1 (a
 # first pass to GDS under make signoff), a route that wrote its database with
 # markers but with every net wired is kept, so that the pass reaches the GDS and
 # sign-off's drc reports each marker; the router's count stays in the summary.
 TOP_ROUTE_ACCEPT_MARKERS ?= 0
 TOP_ROUTE_SUMMARY = $(TOP_BUILD)/reports/5_route.summary
-top_route_accept = { test "$(TOP_ROUTE_ACCEPT_MARKERS)" = 1 && grep -q '^unrouted_nets 0$$' $(TOP_ROUTE_SUMMARY) && \
-	  grep '^router_violations' $(TOP_ROUTE_SUMMARY) | sed 's/^/top-route: kept with markers: /'; }
+TOP_ECO_SUMMARY = $(TOP_BUILD)/reports/5_eco.summary
+top_route_accept = { test "$(TOP_ROUTE_ACCEPT_MARKERS)" = 1 && grep -q '^unrouted_nets 0$$' $(1) && \
+	  grep '^router_violations ' $(1) | sed 's/^/kept with markers: /'; }
 
 top-route: top-cts
 	$(call top_run_stage,$(TOP_BUILD)/5_1_grt.odb,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log $(TOP_ROOT)/flow/top/route.tcl,\
 	  $(TOP_LATE_COMMON) $(TOP_BUILD)/4_cts.odb.inputs $(TOP_ROOT)/flow/top/route.tcl)
 	$(call top_run_stage,$(TOP_BUILD)/5_route.odb,rm -f $(TOP_ROUTE_SUMMARY) && \
-	  { $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_route.log $(TOP_ROOT)/flow/top/droute.tcl || $(top_route_accept); },\
+	  { $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_route.log $(TOP_ROOT)/flow/top/droute.tcl || $(call top_route_accept,$(TOP_ROUTE_SUMMARY)); },\
 	  $(TOP_LATE_COMMON) $(TOP_BUILD)/5_1_grt.odb.inputs $(TOP_ROOT)/flow/top/droute.tcl)
 
-# Repair what the extraction of the routed database still shows, and route the changes
+# Repair what the extraction of the routed database still shows, route the
+# changes, and take out the grid vias that the router shorted (flow/top/eco.tcl)
 top-eco: top-route
 	$(call top_run_stage,$(TOP_BUILD)/5_route.spef,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_extract.log $(TOP_ROOT)/flow/top/extract.tcl,\
 	  $(TOP_LATE_COMMON) $(TOP_BUILD)/5_route.odb.inputs $(TOP_ROOT)/flow/top/extract.tcl)
-	$(call top_run_stage,$(TOP_BUILD)/5_eco.odb,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_eco.log $(TOP_ROOT)/flow/top/eco.tcl,\
+	$(call top_run_stage,$(TOP_BUILD)/5_eco.odb,rm -f $(TOP_ECO_SUMMARY) && \
+	  { $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_eco.log $(TOP_ROOT)/flow/top/eco.tcl || $(call top_route_accept,$(TOP_ECO_SUMMARY)); },\
 	  $(TOP_LATE_COMMON) $(TOP_BUILD)/5_route.spef.inputs $(TOP_ROOT)/flow/top/eco.tcl)
 
 # The .lyt names its LEFs relative to the DEF's folder; from anywhere else KLayout drops the vias with only a warning, so

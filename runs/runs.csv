@@ -26,3 +26,4 @@ clean-tile-1,2026-12-21,tile,final,136.0,0.0,6.6,0,,2212.4,15123,tile rebuilt fr
 clean-top-place-1,2026-12-21,top,place,-52.5,-1059.2,11.9,0,,7349,51488,top placed from the same clean checkout on its own tile views; same figures as top-place-hubreset
 idle-power-tile-1,2026-12-21,tile,power,,,,,,,,metrics-idle-power at tile level on tile-route-1: full window 9.7769 mW and idle 0.1883 mW at TT; ratio 1.93%
 top-route-2,2026-12-21,top,global route,-3.7,-5.1,-1.4,0,,,,hub's M2 and M3 global-route adjustment 0.4 and 0.45; -90.8 ps and -51.7 ps before repair; 614 hold buffers; saved with its guides; detailed routing capped at ten passes not finished in this pass
+tile-signoff-2,2026-12-21,tile,signoff,136.0,0.0,6.6,0,0,2212.4,14772,SIGNOFF PASS with signoff 1.6d on the same routed tile; same figures

@@ -55,3 +55,23 @@ ASAP7 has no LVS deck here and the check traces metal and vias to the cells'
 pins.
 The hold margin is thin for flat timing at the top, which reads a block's
 hold 4 to 6 ps worse.
+
+Second run, signoff 1.6d
+------------------------
+
+The same routed tile was signed off again with version 1.6d of the command
+(``signoff run signoff/dcg_tile.toml -j 4``, run ``tile-signoff-2``), since
+the version's notes changed the timing-view advice for partitions. The tile's
+views were already written one corner a session.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 199 s
+   PASS  clocks       10 of 10 items passed, 472 s
+   PASS  ir           2 of 2 items passed, 902 s
+   PASS  gatesim      16 of 16 items passed, 1103 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dcg_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The figures are those of the first run (setup +136.0 ps, hold +6.6 ps, power
+7.16 mW).

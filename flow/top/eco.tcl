@@ -1,4 +1,13 @@
-# dcg hold and setup ECO on the routed database
+# dcg post-route ECO
+#
+# Two repairs on the routed database, routed in one detailed-routing session:
+# the setup and hold misses that its extraction shows, and the grid's via stacks
+# that the router could not route around. The stacks from the M2 rails to the
+# M7 straps land on M3 every 10.8 um along every row; in the dense hub the
+# router left signal shorts and spacing markers against them on M3 (runs
+# top-route-1 and top-route-3). The router's own repair (-repair_pdn_vias M3)
+# removes each grid via whose M3 shape a marker with a supply net touches.
+# Every row keeps its other stacks, one pair every 10.8 um.
 
 source [file join [file dirname [info script]] corners.tcl]
 set build $::env(TOP_BUILD)
@@ -19,7 +28,7 @@ foreach scene {slow fast} {
 }
 set_dont_use $kit_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
-set before [report_top_timing 5_eco_before $reports]
+set figures [report_top_timing 5_eco_before $reports]
 
 # Record every cell's master and place
 set block [ord::get_db_block]
@@ -52,11 +61,16 @@ foreach inst [$block getInsts] {
 
 # Unroute every net whose pins changed or moved
 set touched {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[regexp {^(DECAP|FILLER)} [[$inst getMaster] getName]]} {
+    continue
+  }
   if {[dict exists $old $name] && [dict get $old $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -69,10 +83,12 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [expr {[$block getInsts] eq {} ? 0 : [llength [$block getInsts]] - [dict size $old]}] cells added, [dict size $touched] nets rerouted"
+puts "eco: $changed cells added, resized or moved, [dict size $touched] nets rerouted"
+dict set figures eco_cells $changed
+dict set figures eco_nets [dict size $touched]
 global_route -end_incremental
 
-# Fill and route the changes
+# Fill, then route the changes and repair the grid's vias
 set fill {}
 foreach vt $kit_vts {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -82,15 +98,51 @@ foreach vt $kit_vts {
 filler_placement $fill
 global_connect
 check_placement -verbose
-utl::teeStringBegin
-detailed_route -output_drc $reports/5_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-set route_log [utl::teeStringEnd]
-set counts [lmap {- count} [regexp -all -inline -line {Number of violations = (\d+)} $route_log] {set count}]
-if {![llength $counts]} {
-  error "eco: no violation count in the detailed route's report"
+proc route_eco {reports name args} {
+  utl::teeStringBegin
+  detailed_route -output_drc $reports/$name.rpt -drc_report_iter_step 5 -verbose 1 -repair_pdn_vias M3 {*}$args
+  set route_log [utl::teeStringEnd]
+  set counts [lmap {- count} [regexp -all -inline -line {Number of violations = (\d+)} $route_log] {set count}]
+  if {![llength $counts]} {
+    error "eco: no violation count in the detailed route's report"
+  }
+  set removed 0
+  regexp -line {Removed (\d+) pdn vias on layer M3} $route_log -> removed
+  puts "eco: violations by iteration: [join $counts {, }]; $removed grid vias removed on M3"
+  return [list [lindex $counts end] $removed]
 }
-puts "eco: violations by iteration: [join $counts {, }]"
+lassign [route_eco $reports 5_eco_drc -droute_end_iter 5] violations removed
+dict set figures pdn_vias_removed $removed
+dict set figures router_violations_before_via_repair $violations
+
+# Count the markers again
+# The router counts its markers before it removes the vias, so a second pass
+# over the repaired database gives the figure that stands.
+if {$removed > 0} {
+  lassign [route_eco $reports 5_eco_drc_after -droute_end_iter 1] violations removed_after
+  dict set figures pdn_vias_removed [expr {$removed + $removed_after}]
+}
+dict set figures router_violations $violations
+
+# Find unrouted nets
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    puts "eco: [$net getName] has no wire"
+    incr unrouted
+  }
+}
+dict set figures unrouted_nets $unrouted
 write_db $build/5_eco.odb
-if {[lindex $counts end] > 0} {
-  error "eco: detailed routing ended with [lindex $counts end] violations"
+write_summary $reports/5_eco.summary $figures
+
+# Stop on a route that did not close
+if {$violations > 0} {
+  error "eco: detailed routing ended with $violations violations"
+}
+if {$unrouted} {
+  error "eco: $unrouted nets without wires"
 }
