@@ -37,6 +37,8 @@ top-route: top-cts
 	$(call top_run_stage,$(TOP_BUILD)/5_route.odb,rm -f $(TOP_ROUTE_SUMMARY) && \
 	  { $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_route.log $(TOP_ROOT)/flow/top/droute.tcl || $(call top_route_accept,$(TOP_ROUTE_SUMMARY)); },\
 	  $(TOP_LATE_COMMON) $(TOP_BUILD)/5_1_grt.odb.inputs $(TOP_ROOT)/flow/top/droute.tcl)
+	$(call top_run_stage,$(TOP_BUILD)/5_vias.odb,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_3_vias.log $(TOP_ROOT)/flow/top/pdn_vias.tcl,\
+	  $(TOP_ROOT)/flow/common/asap7.tcl $(TOP_BUILD)/5_route.odb.inputs $(TOP_ROOT)/flow/top/pdn_vias.tcl)
 
 # Repair what the extraction of the routed database still shows, route the
 # changes, and take out the grid vias that the router shorted (flow/top/eco.tcl)
@@ -49,9 +51,12 @@ top-eco: top-route
 
 # The .lyt names its LEFs relative to the DEF's folder; from anywhere else KLayout drops the vias with only a warning, so
 # any warning but its note on the DEF's units stops the stage.
-# The ECO stage is not part of the flow until it has run once
+# The timing ECO is not part of the flow until it has run once: its detailed
+# route goes over the whole die again (on the routed tile, track assignment and
+# a first pass as long as the route's own), so at the top it costs about as much
+# as the route. The grid-via stage (5_vias) always runs.
 TOP_ECO ?= 0
-TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),5_eco.odb,5_route.odb)
+TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),5_eco.odb,5_vias.odb)
 
 top-final: $(if $(filter 1,$(TOP_ECO)),top-eco,top-route)
 	$(call top_run_stage,$(TOP_BUILD)/6_final.odb,TOP_FINAL_SOURCE=$(TOP_BUILD)/$(TOP_ROUTED) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log $(TOP_ROOT)/flow/top/final.tcl,\

@@ -1,0 +1,116 @@
+# dcg grid vias that the router shorted
+#
+# The grid's stacks from the M2 rails to the M7 straps land on M3 every 10.8 um
+# along every row. In the dense hub the router leaves signal shorts and spacing
+# markers against their M3 shapes (runs top-route-1 and top-route-3). This
+# stage reads the router's last marker report and removes each grid via whose
+# M3 shape a marker with a supply net touches, as the router's own
+# -repair_pdn_vias does. A new detailed-routing session on the whole top costs
+# as much as the route itself, so the stage edits the routed database alone;
+# every row keeps its other stacks, one pair every 10.8 um, and sign-off's drc
+# judges the result.
+
+source [file join [file dirname [info script]] .. common asap7.tcl]
+set build $::env(TOP_BUILD)
+set reports $build/reports
+
+read_db $build/5_route.odb
+set block [ord::get_db_block]
+
+# Read the router's markers
+set report $reports/5_route_drc.rpt
+if {![file exists $report]} {
+  error "pdn_vias: no marker report $report"
+}
+set markers {}
+set total 0
+set stream [open $report]
+set type ""
+set sources ""
+while {[gets $stream line] >= 0} {
+  if {[regexp {^violation type: (.*)$} $line -> type]} {
+    incr total
+    set sources ""
+  } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+  } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+    if {$layer eq "M3" && [regexp {net:(VDD|VSS)\M} $sources]} {
+      lappend markers [list $type $sources \
+        [expr {round($x0 * 1000) - 1}] [expr {round($y0 * 1000) - 1}] \
+        [expr {round($x1 * 1000) + 1}] [expr {round($y1 * 1000) + 1}]]
+    }
+  } elseif {[string trim $line] ne ""} {
+    close $stream
+    error "pdn_vias: unparsed line in $report: $line"
+  }
+}
+close $stream
+puts "pdn_vias: [llength $markers] of $total markers are on M3 against a supply"
+
+# Find the grid vias with an M3 shape on each marker
+proc m3_boxes {sbox} {
+  set via [$sbox getTechVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getBlockVia]
+  }
+  lassign [$sbox getViaXY] x y
+  set boxes {}
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M3"} {
+      lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $boxes
+}
+set vias {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        foreach box [m3_boxes $sbox] {
+          lappend vias [list $box $sbox]
+        }
+      }
+    }
+  }
+}
+set remove {}
+set unmatched 0
+foreach marker $markers {
+  lassign $marker type sources mx0 my0 mx1 my1
+  set found 0
+  foreach entry $vias {
+    lassign $entry box sbox
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 <= $mx1 && $bx1 >= $mx0 && $by0 <= $my1 && $by1 >= $my0} {
+      dict set remove $sbox 1
+      set found 1
+    }
+  }
+  if {!$found} {
+    puts "pdn_vias: no grid via under $type ($sources) at [expr {$mx0 / 1000.0}] [expr {$my0 / 1000.0}]"
+    incr unmatched
+  }
+}
+
+# Remove them
+set kinds {}
+foreach sbox [dict keys $remove] {
+  set via [$sbox getTechVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getBlockVia]
+  }
+  dict incr kinds [[$via getBottomLayer] getName]-[[$via getTopLayer] getName]
+  odb::dbSBox_destroy $sbox
+}
+dict for {kind count} $kinds {
+  puts "pdn_vias: $count of them $kind"
+}
+puts "pdn_vias: removed [dict size $remove] grid vias; $unmatched markers had none"
+write_db $build/5_vias.odb
+set summary [open $reports/5_vias.summary w]
+puts $summary "router_markers $total"
+puts $summary "supply_markers_m3 [llength $markers]"
+puts $summary "vias_removed [dict size $remove]"
+puts $summary "markers_without_via $unmatched"
+close $summary
