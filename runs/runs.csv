@@ -27,3 +27,4 @@ clean-top-place-1,2026-12-21,top,place,-52.5,-1059.2,11.9,0,,7349,51488,top plac
 idle-power-tile-1,2026-12-21,tile,power,,,,,,,,metrics-idle-power at tile level on tile-route-1: full window 9.7769 mW and idle 0.1883 mW at TT; ratio 1.93%
 top-route-2,2026-12-21,top,global route,-3.7,-5.1,-1.4,0,,,,hub's M2 and M3 global-route adjustment 0.4 and 0.45; -90.8 ps and -51.7 ps before repair; 614 hold buffers; saved with its guides; detailed routing capped at ten passes not finished in this pass
 tile-signoff-2,2026-12-21,tile,signoff,136.0,0.0,6.6,0,0,2212.4,14772,SIGNOFF PASS with signoff 1.6d on the same routed tile; same figures
+tile-route-58,2026-12-21,tile,final,152.4,0.0,6.5,0,0,2213.2,15177,core sized from the measured 4.3% growth (scratch checkout); 58.4% routed; die 89.424 x 45.900 um; router 0 markers by the fifth pass
