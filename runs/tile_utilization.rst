@@ -2,7 +2,7 @@ Tile core correction trial
 ==========================
 
 The plan sizes the tile's core so that the routed tile fills 58% of it, and
-corrects the size once after the first routed run (architecture, Floorplan).
+corrects the size once after the first routed run (plan, Floorplan).
 The first routed tile (run ``tile-route-1``) filled 53.0%: the floorplan
 allowed 15% growth from the scan netlist for the tree and repair, and the tile
 grew 4.3%.
@@ -33,7 +33,7 @@ across and two slots and a channel high. With the current tile
 clock-tree database of run ``top-cts-1``). With the corrected tile the hub
 would be 89.424 x 103.680 um, 9,271 um2, and the same cells would fill 67.3%
 of it before the route's repair buffers. The hub is already where the route
-leaves its markers (runs/top_cts_route.rst). The correction therefore goes in
+leaves its markers (record of the top's clock tree and routing). The correction therefore goes in
 together with a full top rebuild and with room for the hub's cells: the
 top's own cells are 44,457 at synthesis against a ceiling of 34,000, which
 is the other open item of this floorplan.
