@@ -58,6 +58,7 @@ SIGNOFF_SCRIPTS = check-scan-shift check-reset-x metrics-flat-timing metrics-clo
 
 signoff:
 	@mkdir -p build/signoff
+	$(MAKE) --no-print-directory vectors
 	$(MAKE) --no-print-directory tile-final
 	$(MAKE) --no-print-directory top-final TOP_ROUTE_ACCEPT_MARKERS=1
 	@failed=""; \
