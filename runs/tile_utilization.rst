@@ -23,6 +23,23 @@ a scratch checkout with that one figure changed (``growth 0.043`` in
 The smaller tile routes clean, with setup and hold as in the first tile
 (+136.0 ps and +6.6 ps).
 
+The scratch checkout was then signed off with ``signoff run
+signoff/dcg_tile.toml -j 4``. Its first run lacked the model's vectors, so
+the benches and everything that runs them failed; after ``make vectors``
+those groups ran again with ``--only`` in a folder of their own:
+
+.. code-block:: text
+
+   PASS  placement, size, structure, grid, equiv, crossings, lvs, electrical, parasitics,
+         corners, slack, rtl, exceptions, clocks, constrained, sdc, routing, drc   (first run)
+   FAIL  record       figures differ from the recorded tile's (core 3816.9 against 4208.7 um2)
+   N/A   lock         the scratch checkout has no lock beside it
+   PASS  design, coverage, bench, gatesim, power, mutants, ir                    (second run)
+   figures: power_mw=7.1035 ir_drop_pct=0.257
+
+So the corrected tile passes every group that it can pass outside the
+project's checkout: its record and the lock comparison need the real one.
+
 Why it is not in the flow yet
 -----------------------------
 
