@@ -28,3 +28,5 @@ idle-power-tile-1,2026-12-21,tile,power,,,,,,,,metrics-idle-power at tile level 
 top-route-2,2026-12-21,top,global route,-3.7,-5.1,-1.4,0,,,,hub's M2 and M3 global-route adjustment 0.4 and 0.45; -90.8 ps and -51.7 ps before repair; 614 hold buffers; saved with its guides; detailed routing capped at ten passes not finished in this pass
 tile-signoff-2,2026-12-21,tile,signoff,136.0,0.0,6.6,0,0,2212.4,14772,SIGNOFF PASS with signoff 1.6d on the same routed tile; same figures
 tile-route-58,2026-12-21,tile,final,152.4,0.0,6.5,0,0,2213.2,15177,core sized from the measured 4.3% growth (scratch checkout); 58.4% routed; die 89.424 x 45.900 um; router 0 markers by the fifth pass
+top-route-3,2026-12-21,top,route,,,,0,0,,,detailed route of top-route-2's saved global route: 21932 4394 3589 329 53 26 25 25 0 markers by pass; 3 h 19 min on 8 threads; peak 42.95 GB
+top-final-1,2026-12-21,top,final,-44.5,-409.8,-4.8,0,0,7865.4,56195,extracted routed top with the tiles' views; every setup miss from cfg_step[1] through the STEP decode (56 ps of skew between the port-register branch and the hub's gated branch); GDS with the tile merged

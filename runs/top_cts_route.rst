@@ -143,3 +143,68 @@ Its global route is saved with its guides (``5_1_grt.odb``).
 Its first detailed pass counted about a third fewer markers at the same
 points (2,000 at 20% and 4,125 at 30%, against 3,152 and 5,666 in the first
 run), and had not finished when this pass of work ended.
+
+Third run: detailed routing from the saved global route
+--------------------------------------------------------
+
+Run ``top-route-3`` routed the second run's saved global route in detail, in
+a session of its own on 8 threads (``make top-route``, which kept every
+earlier stage by its inputs' hashes). The passes left:
+
+.. code-block:: text
+
+   route: violations by iteration: 21932, 4394, 3589, 329, 53, 26, 25, 25, 0
+
+The 25 markers of the sixth to eighth passes were the same kind as in the
+first run (21 or 22 shorts and 4 spacing markers, all on M3 between a signal
+and a supply). The ninth pass, whose wider rip-up windows took 28 minutes
+and the router's peak of 42.95 GB, cleared them, and the router stopped
+there with no marker and no net without wires. Detailed routing took
+3 hours 19 minutes; the wire is 1,140 mm, most of it on M3 and M4
+(251 and 249 mm).
+
+The machine has 47 GB. While the ninth pass grew past 40 GB a 24 GB swap
+file was added to the machine so that the kernel would not stop the run as
+it stopped the first one; the pass stayed at about 42 GB and did not page
+out. A top route needs the machine to itself.
+
+The grid-via stage (``flow/top/pdn_vias.tcl``) found no marker in the
+router's last report and removed nothing; on the first run's report it
+would have removed 87 vias (40 V2 and 47 V3) under its 48 markers.
+
+Final database and GDS
+----------------------
+
+``make top-final`` (run ``top-final-1``) extracted the routed top, timed it
+at SS and FF with the tiles' views, merged the tile's GDS into the top's and
+drew the picture:
+
+.. code-block:: text
+
+   6_final: setup WNS -44.5 ps, TNS -409.8 ps (SS); hold WNS -4.8 ps, TNS -13.7 ps (FF)
+   6_final: slow clk arrival at top sinks 387.5 to 487.7 ps over 7270
+   6_final: slow clk arrival at tiles sinks 208.4 to 244.8 ps over 16
+   final: 56195 cells of the top's own, 7865.4 um2, 15.4% SLVT
+   check: check_setup clean
+   check: placement legal
+   check: supply pins and grids, 0 problems
+
+Every setup miss starts at ``u_clk_end/cfg_step[1]``, the STEP
+configuration register at the clk end of the APB crossing, and ends at the
+reduction's increment registers through the STEP decode (14 endpoints from
+-44.5 to -0.1 ps). The register sits on the branch of the tree that serves
+the top's port registers, which is balanced to the tiles' internal latency,
+so it launches at 448 ps while the increment registers on the hub's gated
+branch capture at 392 ps: 56 ps of the miss is that skew, the rest is the
+decode's fanout to 1,040 registers (two placement buffers and an AND2x6 with
+16 loads). At global route the same paths were within 3.7 ps; extraction
+added the wire of the hub's detours. The five hold misses (-4.8 to -0.8 ps
+at FF) run from tiles' outputs to the code bank and the reduction.
+The ECO that would mend both needs another detailed route of the whole top
+(on the routed tile, the ECO's route redid track assignment and a first
+pass as long as the route's own), which this pass did not have time for;
+the structural fix is to give the STEP decode a register of its own next to
+the increment registers, or to put ``cfg_step`` on the hub's branch.
+
+.. image:: images/dcg_top_routed.png
+   :width: 600
