@@ -59,8 +59,12 @@ and the verification page lists what each run checks.
      - Feed points on each rail's M9 straps under a 16 um pad every 50 um,
        a full M8 and M9 mesh, and the limit shared as 0.5% for the tile and
        2.5% for the top.
-     - ``ir`` check of the sign-off run at both levels, on the first routed
-       databases (not run yet)
+     - ``ir`` check of the sign-off run at both levels, on the routed
+       databases: tile 0.30% (run ``tile-signoff-1``); top VDD 2.41% and VSS
+       4.33% against 2.5% (run ``top-signoff-1``). The top's worst drop lies
+       in a channel row under the halo of the tiles' grid, whose rails get
+       stacks only in the vertical channels and strips; the next top pass
+       needs stacks in those rows
    * - DR-6
      - A 96 x 48 um tile at 58% leaves 2,673 um2, and the routed tile would
        land at 64 to 74%.
@@ -70,7 +74,8 @@ and the verification page lists what each run checks.
      - the floorplan stage's derivation and the placement check; routed
        tile at 53.0% of its core (run ``tile-route-1``), 5 points under the
        target, because the tile grew 4.3% from placement against the 15%
-       allowed
+       allowed; the corrected core routes at 58.4% (run ``tile-route-58``)
+       and waits for the next top rebuild, since it shrinks the hub
    * - DR-7
      - Tap 0 of phase 0 needs phase 15 of vector n-1, which the bank had
        overwritten.

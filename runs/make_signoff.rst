@@ -30,3 +30,21 @@ The top's clock tree, routing, GDS and both sign-off runs were not reached:
 the top's detailed routing takes more than two hours on 8 threads and, in its
 first run, ran out of memory (runs/top_cts_route.rst), and two runs of it do
 not fit in the machine's memory side by side.
+
+The rest of the pass, stage by stage
+------------------------------------
+
+The top's later stages then ran in the working checkout with the same make
+targets, from the stages already built (each kept by its inputs' hashes):
+``make top-route`` (detailed routing, run ``top-route-3``: 3 hours
+19 minutes on 8 threads, peak 42.95 GB), ``make top-final`` (grid-via stage,
+extraction, reports, GDS and picture, run ``top-final-1``: 10 minutes), the
+tile's sign-off run again under version 1.6d (``tile-signoff-2``: 27 groups
+pass) and the top's (``top-signoff-1``, record of the top's sign-off run), and
+the project's checks on the final databases. A scratch checkout showed that
+the sign-off's benches need the model's vectors, which ``make signoff`` did
+not write; it now runs ``make vectors`` first.
+
+What ``make signoff`` still needs from the machine: the top's detailed route
+alone needs about 43 GB of the 47 GB, so nothing else may run beside it, and
+the whole pass takes about six hours at 8 threads.
