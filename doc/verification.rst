@@ -209,6 +209,15 @@ These survivors remain, and no test reaches them:
    * - the enable of ``req_write`` (``dcg_regfile``)
      - the register is read only while a request is pending, when its value
        is the same either way
+   * - the clear of the regressor's history valids on reset or when
+       adaptation is disabled, lost in one tile (``dcg_regressor``; drawn in
+       the top's sign-off run ``top-signoff-1``)
+     - not answered yet, and a real gap: since the mutant survived, no run
+       let a sample from before a reset or a freeze meet an error from after
+       it in that tile in a way that changed an output. A run that
+       re-enables adaptation with a long history delay and errors in the
+       first cycles after it should show the stale regressors in the
+       accumulators; it is not written yet
 
 Vector files
 ------------

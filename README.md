@@ -11,16 +11,18 @@ pairs in the DAC's segment order. It is hardened on ASAP7 as a top level,
 phase.
 
 **The design is not signed off.** The tile is routed and passes sign-off
-(SIGNOFF PASS, run tile-signoff-1). The top has its clock tree (run top-cts-1),
-and its netlist passes the sign-off's logic groups (size, structure,
-crossings, equivalence with synthesis and RTL, gate simulation, macros and
-levels; runs/top_logic_signoff.rst). Its first detailed route came down to
-47 markers, signal to supply on M3 at the hub's via stacks, and then ran out
-of memory before writing anything (run top-route-1, runs/top_cts_route.rst).
-The top's GDS and its whole sign-off run are still to come, and
-signoff/pending lists every open item with its figure. `make signoff` has
-rebuilt the tile and the top's placement from a clean checkout with the same
-figures (runs/make_signoff.rst), and has not yet run to its end.
+(SIGNOFF PASS, runs tile-signoff-1 and, under signoff 1.6d, tile-signoff-2).
+The top is routed with no marker and taken to GDS with the tile merged (runs
+top-route-3 and top-final-1), and its whole sign-off run (top-signoff-1,
+runs/top_signoff.rst) passes every group but slack (setup -44.5 ps from the
+STEP register, hold -4.8 ps), electrical (data slew, an unbuffered
+`scan_out[8]`), clocks (port-register skew, `pclk` leaf slew) and ir (VSS
+4.33% against 2.5% in a channel row under the tiles' grid halo). Each of
+these needs another pass of the top's route, which takes 3 h 19 min and
+43 GB. signoff/pending lists every open item with its figure and cause.
+`make signoff` has rebuilt the tile and the top's placement from a clean
+checkout with the same figures, and the rest of its stages ran one by one
+(runs/make_signoff.rst); it has not run end to end in one go.
 
 The RTL is frozen at commit 25ec1fe. A later RTL change needs a reason from a
 report, a review or a failing test. The top's failing placed paths were fixed
@@ -29,30 +31,33 @@ clock tree sized up the STEP decode.
 
 ![Routed tile, 93.9 x 48.1 um](runs/images/dcg_tile_routed.png)
 
+![Routed top, 329.3 x 371.5 um, run top-final-1](runs/images/dcg_top_routed.png)
+
 ## Targets and results
 
 Every figure comes from the frozen RTL of commit 25ec1fe (`TAPS = 5`) and the run
 named beside it; runs/runs.csv holds every run and runs/*.rst the records. Only the
-tile is signed off.
+tile is signed off; the top's figures are from its first routed pass (top-final-1,
+top-signoff-1).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 16 samples a cycle | 16.000 | bench `workload` (signoff `bench`) |
 | Latency, sample to code | at most 13 cycles | 8 | bench `workload` |
 | Compute clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps | routed and extracted: setup +136.0 ps at SS, hold +6.6 ps at FF, skew 29.0 ps | tile-signoff-1 (SIGNOFF PASS) |
-| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | after the clock tree and repair: setup +1.3 ps at SS, hold +8.4 ps at FF (placement parasitics); after global route and repair -3.7 ps and -1.4 ps with the hub's M2 and M3 thinned; not routed yet | top-cts-1, top-route-2 |
-| Hold at SS and FF, 8 ps | no negative slack | tile +6.6 ps at FF; top +8.4 ps after its tree, -1.4 ps after global route | tile-signoff-1, top-cts-1, top-route-2 |
+| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | routed and extracted: setup -44.5 ps at SS (14 endpoints, all from the STEP register), hold -4.8 ps at FF (5 endpoints); flat across the hierarchy -45.0 ps and -13.0 ps | top-signoff-1, metrics-flat-timing on top-final-1 |
+| Hold at SS and FF, 8 ps | no negative slack | tile +6.6 ps at FF; top -4.8 ps at FF by the tiles' views, -13.0 ps flat | tile-signoff-1, top-signoff-1, metrics-flat-timing |
 | Tile size | about 24,000 cells (ceiling 48,000) | 14,831 cells at synthesis, `TAPS = 5` | tile-synth-taps5 |
-| Top's own size | about 17,000 cells (ceiling 34,000) | 44,457 cells at synthesis without buffers and ties (48,857 with them), at `TAPS = 5` with ABC's adders; over the estimate and the ceiling, within sign-off's size bar of 1.5 times | top-synth-taps5 |
-| Tile utilization | 58% routed | 53.0% routed (core sized for 15% growth, tile grew 4.3%) | tile-route-1 |
+| Top's own size | about 17,000 cells (ceiling 34,000) | 44,457 cells at synthesis without buffers and ties (48,857 with them), 56,195 in the final top, at `TAPS = 5` with ABC's adders; over the estimate and the ceiling, within sign-off's size bar of 1.5 times | top-synth-taps5, top-final-1 |
+| Tile utilization | 58% routed | 53.0% routed (core sized for 15% growth, tile grew 4.3%); a corrected core routes clean at 58.4% and waits for the next top rebuild | tile-route-1, tile-route-58 |
 | Top outline | roughly square, channels at most 12 um | 329.3 x 371.5 um, channels and strips 11.84 to 11.95 um | check-top-floorplan |
 | Routing layers | tile M1 to M5, top M2 to M7, M8 and M9 power | held by the flow and checked | check-tile-floorplan, check-top-floorplan |
-| Global-route overflow | none | tile 0, top 0 (hub usage 72% mean) | tile-place-taps5, top-place-taps5 |
-| SLVT share | at most 32% of cells | tile 21.1% routed; top's own 16.5% placed; flat 20.3% | metrics-slvt on tile-route-1 and the placed top |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.30%; top not measured (needs routing) | tile-signoff-1 |
+| Global-route overflow and route markers | none | tile 0 and 0; top 0 overflow, 0 markers after the ninth detailed pass | tile-route-1, top-route-3 |
+| SLVT share | at most 32% of cells | tile 21.1%; top's own 15.4%; flat 20.1%, on the final databases | metrics-slvt on top-final-1 |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.30%; top VDD 2.41%, VSS 4.33% (missed: a channel row under the tiles' grid halo) | tile-signoff-1, top-signoff-1 |
 | Idle power | at most 15% of full load | tile 1.93% (9.78 mW full, 0.19 mW idle); top not measured on its routed netlist | metrics-idle-power on tile-route-1 |
 | Bench, coverage, mutants, gate simulation | sign-off's bars | pass at both levels (gate simulation on the tile) | `make ci`, tile-signoff-1 |
-| Scan shift | every chain shifts every bit | tile 2 chains of 1,079 flops; top 9 chains, 41,877 flops, all pass on the routed tile and the placed top | check-scan-shift |
+| Scan shift | every chain shifts every bit | tile 2 chains of 1,079 flops; top 9 chains, 41,877 flops; pass on both routed netlists | check-scan-shift on top-final-1 |
 | Reset, four-state | no control output unknown after reset | pass (`code_valid`, `code`, `pready`, `pslverr`, `scan_out`) | check-reset-x, in CI |
 | Coverage | at least 90% of lines and branches | 100% of lines and branches at both levels | `make ci` (signoff `coverage`) |
 
