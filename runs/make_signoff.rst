@@ -47,4 +47,4 @@ not write; it now runs ``make vectors`` first.
 
 What ``make signoff`` still needs from the machine: the top's detailed route
 alone needs about 43 GB of the 47 GB, so nothing else may run beside it, and
-the whole pass takes about six hours at 8 threads.
+the whole pass takes most of a working day at 8 threads, the top's route alone 3 h 19 min.
