@@ -124,8 +124,9 @@ and the verification page lists what each run checks.
        sequencer makes one more pass, each entry read after the last update.
      - ``freeze`` (tables against accumulators after a freeze) and the idle
        power ratio: 1.93% on the routed tile (``metrics-idle-power`` at tile
-       level, full window 9.78 mW, idle 0.19 mW); the top's figure needs its
-       routed netlist
+       level, full window 9.78 mW, idle 0.19 mW); 2.96% on the routed top's
+       final netlist and extraction (full window 202.27 mW, idle 6.00 mW at
+       TT, ``metrics-idle-power`` on run ``top-final-1``)
    * - DR-13
      - Adaptation runs with D = 20 and STEP = 7 and is disabled. The
        regressor gate closes at once, so no edge clears the history, and the

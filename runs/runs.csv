@@ -30,3 +30,4 @@ tile-signoff-2,2026-12-21,tile,signoff,136.0,0.0,6.6,0,0,2212.4,14772,SIGNOFF PA
 tile-route-58,2026-12-21,tile,final,152.4,0.0,6.5,0,0,2213.2,15177,core sized from the measured 4.3% growth (scratch checkout); 58.4% routed; die 89.424 x 45.900 um; router 0 markers by the fifth pass
 top-route-3,2026-12-21,top,route,,,,0,0,,,detailed route of top-route-2's saved global route: 21932 4394 3589 329 53 26 25 25 0 markers by pass; 3 h 19 min on 8 threads; peak 42.95 GB
 top-final-1,2026-12-21,top,final,-44.5,-409.8,-4.8,0,0,7865.4,56195,extracted routed top with the tiles' views; every setup miss from cfg_step[1] through the STEP decode (56 ps of skew between the port-register branch and the hub's gated branch); GDS with the tile merged
+idle-power-top-1,2026-12-21,top,power,,,,,,,,metrics-idle-power at top level on top-final-1: full window 202.27 mW and idle 5.995 mW at TT; ratio 2.96%

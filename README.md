@@ -55,7 +55,7 @@ top-signoff-1).
 | Global-route overflow and route markers | none | tile 0 and 0; top 0 overflow, 0 markers after the ninth detailed pass | tile-route-1, top-route-3 |
 | SLVT share | at most 32% of cells | tile 21.1%; top's own 15.4%; flat 20.1%, on the final databases | metrics-slvt on top-final-1 |
 | Static IR drop | 0.5% tile, 2.5% top | tile 0.30%; top VDD 2.41%, VSS 4.33% (missed: a channel row under the tiles' grid halo) | tile-signoff-1, top-signoff-1 |
-| Idle power | at most 15% of full load | tile 1.93% (9.78 mW full, 0.19 mW idle); top not measured on its routed netlist | metrics-idle-power on tile-route-1 |
+| Idle power | at most 15% of full load | top 2.96% (202.27 mW full, 6.00 mW idle at TT, final netlist and extraction); tile alone 1.93% | metrics-idle-power on top-final-1 and tile-route-1 |
 | Bench, coverage, mutants, gate simulation | sign-off's bars | pass at both levels (gate simulation on the tile) | `make ci`, tile-signoff-1 |
 | Scan shift | every chain shifts every bit | tile 2 chains of 1,079 flops; top 9 chains, 41,877 flops; pass on both routed netlists | check-scan-shift on top-final-1 |
 | Reset, four-state | no control output unknown after reset | pass (`code_valid`, `code`, `pready`, `pslverr`, `scan_out`) | check-reset-x, in CI |
