@@ -82,3 +82,31 @@ route of the whole top, which costs about as long as the route itself (3 h
 to the increment registers or the STEP register on the hub's branch, repair
 after extraction, a buffer on ``scan_out[8]`` after the stitch, a leaf-wire limit for
 ``pclk``, and grid stacks in the halo rows.
+
+Project checks on the final databases
+-------------------------------------
+
+Each ran by its make target on the final tile and top (``build/top/6_final``
+of run ``top-final-1``), beside the sign-off run:
+
+.. code-block:: text
+
+   scan_shift: top: PASS 9 chains, 41877 flops, 47898 bits compared, in 305 s
+   slvt: tile              15123    3198  21.1%    32%  met
+   slvt: top's own         56195    8648  15.4%    32%  met
+   slvt: flat (16 tiles)  298163   59816  20.1%    32%  met
+   utilization: tile            2229.9      4208.7        53.0%     58%      -5.0
+   flat_timing: func setup at SS, WNS -45.0 ps, MISSED
+   flat_timing: func hold at FF, WNS -13.0 ps, MISSED
+   flat_timing: shift setup at SS, WNS 431.6 ps, met
+   flat_timing: shift hold at FF, WNS -13.0 ps, MISSED
+   power_report: FIGURE idle_power_ratio_pct 2.96 (top level, limit 15%, MET)
+
+Flat timing (both netlists, each tile copy with its own parasitics) reads
+the same setup paths as sign-off (-45.0 against -44.5 ps) and the same hold
+paths 8 ps worse than the tiles' views do (-13.0 against -4.8 ps at FF, and
+-1.7 ps at TT, which the views read as met). The clock report across the
+hierarchy puts the top's port registers and the tiles' port registers
+within 89.5 ps of each other at SS, with the tiles' mean 7.5 ps ahead of the
+top's; the top's own ``clk`` registers spread over 100.2 ps (387.5 to
+487.7 ps), which is where the port-skew misses come from.
