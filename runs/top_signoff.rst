@@ -8,6 +8,23 @@ run ``top-signoff-1``), after the tile had signed off again under the same
 version (``tile-signoff-2``). The tile counts by its views for timing and by
 its own run's report for power.
 
+The run took 79 minutes at 8 cores, most of it in drc (4,749 s) while the
+project's checks ran beside it. Its last lines:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4749 s
+           note: the deck ran on 251 of the die's 1254 windows; --seed draws others
+           note: 226118 markers lie in 18 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=48857 die_area_um2=1.2234e+05 core_area_um2=1.2083e+05 cell_area_um2=7865.4
+            wire_length_um=1.1403e+06 power_mw=148.1 period_ns=1 setup_slack_ns=-0.044506
+            hold_slack_ns=-0.004754 timed_endpoints=35688 exceptions=11 excepted_endpoints=6912
+   SIGNOFF FAIL dcg (not signed off): 25 passed; failed: ir, slack, clocks, electrical;
+            not applicable: frozen, antenna, rebuilt, faults, record
+
 Groups that pass
 ----------------
 
@@ -15,7 +32,12 @@ Groups that pass
 
    PASS  lock, design, size, placement, structure, bench, grid, coverage, equiv,
          parasitics, corners, crossings, macros, rtl, gatesim, power, constrained,
-         exceptions, sdc, lvs, routing
+         exceptions, sdc, lvs, routing, mutants, drc, levels, goals
+
+``drc`` ran the deck on a sample of 251 of the die's 1,254 windows, as the
+command draws them; the other windows were not checked in this run.
+``mutants`` passes its bars; its survivors are listed in the verification
+page, one of them (the regressor history's clear) a gap with no test yet.
 
 ``lvs`` traced the GDS's metal and vias to the cells' pins (ASAP7 has no LVS
 deck here), with the tiles traced to their pins only. ``rtl`` is not a full
