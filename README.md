@@ -14,7 +14,8 @@ phase.
 (SIGNOFF PASS, runs tile-signoff-1 and, under signoff 1.6d, tile-signoff-2).
 The top is routed with no marker and taken to GDS with the tile merged (runs
 top-route-3 and top-final-1), and its whole sign-off run (top-signoff-1,
-runs/top_signoff.rst) passes every group but slack (setup -44.5 ps from the
+runs/top_signoff.rst) passes 25 groups, drc, lvs, routing and gate
+simulation among them, and fails slack (setup -44.5 ps from the
 STEP register, hold -4.8 ps), electrical (data slew, an unbuffered
 `scan_out[8]`), clocks (port-register skew, `pclk` leaf slew) and ir (VSS
 4.33% against 2.5% in a channel row under the tiles' grid halo). Each of
@@ -37,8 +38,9 @@ clock tree sized up the STEP decode.
 
 Every figure comes from the frozen RTL of commit 25ec1fe (`TAPS = 5`) and the run
 named beside it; runs/runs.csv holds every run and runs/*.rst the records. Only the
-tile is signed off; the top's figures are from its first routed pass (top-final-1,
-top-signoff-1).
+tile is signed off; the top's figures are from its first routed pass (top-route-3,
+top-final-1, top-signoff-1), built by the flow as committed at 37d172a, whose later
+commits change only records and documents.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -56,7 +58,7 @@ top-signoff-1).
 | SLVT share | at most 32% of cells | tile 21.1%; top's own 15.4%; flat 20.1%, on the final databases | metrics-slvt on top-final-1 |
 | Static IR drop | 0.5% tile, 2.5% top | tile 0.30%; top VDD 2.41%, VSS 4.33% (missed: a channel row under the tiles' grid halo) | tile-signoff-1, top-signoff-1 |
 | Idle power | at most 15% of full load | top 2.96% (202.27 mW full, 6.00 mW idle at TT, final netlist and extraction); tile alone 1.93% | metrics-idle-power on top-final-1 and tile-route-1 |
-| Bench, coverage, mutants, gate simulation | sign-off's bars | pass at both levels (gate simulation on the tile) | `make ci`, tile-signoff-1 |
+| Bench, coverage, mutants, gate simulation | sign-off's bars | pass at both levels, gate simulation on both final netlists | `make ci`, tile-signoff-2, top-signoff-1 |
 | Scan shift | every chain shifts every bit | tile 2 chains of 1,079 flops; top 9 chains, 41,877 flops; pass on both routed netlists | check-scan-shift on top-final-1 |
 | Reset, four-state | no control output unknown after reset | pass (`code_valid`, `code`, `pready`, `pslverr`, `scan_out`) | check-reset-x, in CI |
 | Coverage | at least 90% of lines and branches | 100% of lines and branches at both levels | `make ci` (signoff `coverage`) |
