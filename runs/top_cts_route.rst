@@ -166,7 +166,7 @@ there with no marker and no net without wires. Detailed routing took
 The machine has 47 GB. While the ninth pass grew past 40 GB a 24 GB swap
 file was added to the machine so that the kernel would not stop the run as
 it stopped the first one; the pass stayed at about 42 GB and did not page
-out. A top route needs the machine to itself.
+out; the file was removed after the pass. A top route needs the machine to itself.
 
 The grid-via stage (``flow/top/pdn_vias.tcl``) found no marker in the
 router's last report and removed nothing; on the first run's report it
