@@ -24,7 +24,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
-set growth 0.15
+set growth 0.043
 set utilization 0.58
 set aspect 2.0
 set row 0.270
