@@ -60,7 +60,7 @@ module dcg
   logic                   access;
   logic                   acc_write;
   logic                   cfg_adapt;
-  logic [2:0]             cfg_step;
+  logic [2:0]             cfg_step_next;
   logic [4:0]             cfg_delay;
   logic [PHASES-1:0]      cfg_mix;
   logic [PHASES-1:0]      cfg_rtz;
@@ -162,7 +162,7 @@ module dcg
     .ack_data (ack_data),
     .ack_error(ack_error),
     .cfg_adapt(cfg_adapt),
-    .cfg_step (cfg_step),
+    .cfg_step_next(cfg_step_next),
     .cfg_delay(cfg_delay),
     .cfg_mix  (cfg_mix),
     .cfg_rtz  (cfg_rtz)
@@ -266,7 +266,7 @@ module dcg
     .regr_neg  (regr_neg),
     .regr_valid(regr_valid),
     .adapt_sum (adapt_sum),
-    .cfg_step  (cfg_step),
+    .cfg_step_next(cfg_step_next),
     .increment (increment)
   );
 

@@ -22,7 +22,7 @@ module dcg_clk_end
   output logic [ACC_BITS-1:0]               ack_data,
   output logic                              ack_error,
   output logic                              cfg_adapt,
-  output logic [2:0]                        cfg_step,
+  output logic [2:0]                        cfg_step_next,
   output logic [4:0]                        cfg_delay,
   output logic [PHASES-1:0]                 cfg_mix,
   output logic [PHASES-1:0]                 cfg_rtz
@@ -32,6 +32,7 @@ module dcg_clk_end
   logic                 req_seen;
   logic [ENTRIES-1:0]   chosen;
   logic [ACC_BITS-1:0]  value;
+  logic [2:0]           cfg_step;
 
   // Synchronize the request toggle
   dcg_sync u_req_sync (
@@ -58,16 +59,22 @@ module dcg_clk_end
   assign acc_write = access && req_acc && req_write;
 
   // Load all three copies on a configuration write
+  // The reduction keeps a decoded copy of STEP on the hub's clock, loaded from
+  // the same next value, so that the decode leaves the path to the increments.
+  assign cfg_step_next = !rst_n ? '0 : access && !req_acc ? reg_step : cfg_step;
+
+  always_ff @(posedge clk) begin
+    cfg_step <= cfg_step_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_adapt <= 1'b0;
-      cfg_step <= '0;
       cfg_delay <= '0;
       cfg_mix <= '0;
       cfg_rtz <= '0;
     end else if (access && !req_acc) begin
       cfg_adapt <= reg_adapt;
-      cfg_step <= reg_step;
       cfg_delay <= reg_delay;
       cfg_mix <= reg_mix;
       cfg_rtz <= reg_rtz;

@@ -12,7 +12,7 @@ module dcg_reduction
   input  logic [PHASES-1:0][ENTRIES-1:0]      regr_neg,
   input  logic [PHASES-1:0]                   regr_valid,
   input  logic                                adapt_sum,
-  input  logic [2:0]                          cfg_step,
+  input  logic [2:0]                          cfg_step_next,
   output logic [ENTRIES-1:0][DELTA_BITS-1:0]  increment
 );
 
@@ -21,6 +21,7 @@ module dcg_reduction
   logic                            in_valid;
   logic                            sum_valid;
   logic                            keep;
+  logic [7:0]                      step_select;
   logic [7:0]                      shift_by;
 
   // Count the +1 and the absent -1 terms as one multi-operand sum, so that
@@ -54,8 +55,18 @@ module dcg_reduction
   assign keep = rst_n && adapt_sum && sum_valid;
 
   // Decode STEP once for all entries
+  // The copy loads the clk end's next STEP at every edge of the gated clock,
+  // so it equals STEP in every cycle in which keep is high: adapt_sum high
+  // in a cycle means adapt_stage[5] was high two cycles before, which kept
+  // the gate open for that cycle's edge.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      step_select[s] <= cfg_step_next == 3'(s);
+    end
+  end
+
   for (genvar s = 0; s < 8; s++) begin : g_step
-    assign shift_by[s] = keep && cfg_step == 3'(s);
+    assign shift_by[s] = keep && step_select[s];
   end
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
