@@ -14,7 +14,7 @@ TOP_KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_20120
 TOP_KIT_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 DCG_TILE_GDS ?= $(TOP_ROOT)/build/tile/6_final.gds
 
-.PHONY: top-cts top-route top-eco top-final
+.PHONY: top-cts top-grt top-route top-eco top-final
 
 top-cts: top-place
 	@mkdir -p $(TOP_BUILD)/logs
@@ -31,9 +31,11 @@ TOP_ECO_SUMMARY = $(TOP_BUILD)/reports/5_eco.summary
 top_route_accept = { test "$(TOP_ROUTE_ACCEPT_MARKERS)" = 1 && grep -q '^unrouted_nets 0$$' $(1) && \
 	  grep '^router_violations ' $(1) | sed 's/^/kept with markers: /'; }
 
-top-route: top-cts
+top-grt: top-cts
 	$(call top_run_stage,$(TOP_BUILD)/5_1_grt.odb,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log $(TOP_ROOT)/flow/top/route.tcl,\
 	  $(TOP_LATE_COMMON) $(TOP_BUILD)/4_cts.odb.inputs $(TOP_ROOT)/flow/top/route.tcl)
+
+top-route: top-grt
 	$(call top_run_stage,$(TOP_BUILD)/5_route.odb,rm -f $(TOP_ROUTE_SUMMARY) && \
 	  { $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_route.log $(TOP_ROOT)/flow/top/droute.tcl || $(call top_route_accept,$(TOP_ROUTE_SUMMARY)); },\
 	  $(TOP_LATE_COMMON) $(TOP_BUILD)/5_1_grt.odb.inputs $(TOP_ROOT)/flow/top/droute.tcl)

@@ -21,8 +21,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Tiles: M6 straps cross their M5 supply pins and meet the M7 straps
-define_pdn_grid -name tiles -macro -cells dcg_tile -voltage_domains CORE \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+# The top grid keeps 0.5 um from a tile, inside the rows' halo, so that the rail
+# next to a tile gets its via stacks too. With the rows' halo as the grid's,
+# that rail was fed only from the channel ends and dropped 4.33% (top-signoff-1).
+define_pdn_grid -name tiles -macro -cells dcg_tile -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid tiles -layer M6 -width 0.288 -spacing 0.384 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid tiles -layers {M5 M6}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -46,9 +46,14 @@ if {$overflow > 0} {
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
 set before [report_top_timing 5_grt_before $reports]
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+# Slew and capacitance keep a fifth in hand, and setup 10 ps, because the
+# detailed route's detours took 112 data pins past the slew limit at SS after
+# the last repair (top-signoff-1). Hold keeps 25 ps for the tile-to-hub paths,
+# which flat timing reads 8 ps worse than the tiles' views and which missed
+# by up to 4.8 ps at FF with 10 ps here.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 25
 global_route -start_incremental
 source [file join [file dirname [info script]] legalize.tcl]
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)

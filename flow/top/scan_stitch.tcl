@@ -6,6 +6,26 @@ set block [ord::get_db_block]
 # Chain 8: the pclk flops between scan_in[8] and scan_out[8], which the RTL ties low
 scan_stitch pclk {{scan_in[8] scan_out[8]}} *meta*
 
+# Buffer the end of chain 8
+# The flow buffered the ports before the stitch, so the chain's last flop
+# would drive scan_out[8] directly.
+set port [$block findBTerm {scan_out[8]}]
+set chain_net [$port getNet]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_out_8_buffer]
+set port_net [odb::dbNet_create $block scan_out_8_port]
+$port disconnect
+$port connect $port_net
+[$buffer findITerm A] connect $chain_net
+[$buffer findITerm Y] connect $port_net
+set core [$block getCoreArea]
+set port_box [$port getBBox]
+set buffer_x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - 10000)}]
+set buffer_y [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - 10000)}]
+$buffer setLocation $buffer_x $buffer_y
+$buffer setPlacementStatus PLACED
+global_connect
+puts "scan_stitch: scan_out\[8\] buffered by [$buffer getName] at ([expr {$buffer_x / 1000.0}], [expr {$buffer_y / 1000.0}])"
+
 # Collect the top's own clk flops
 set flops {}
 foreach inst [$block getInsts] {
