@@ -23,6 +23,17 @@ The placed timing misses of the top were closed without an RTL change, by
 placing the reset synchronizers in the hub and by timing repair after the
 clock tree.
 
+One change has been made since, in commit ``10417f2``, for the setup miss of
+the routed top (-44.5 ps at SS in ``top-signoff-1``).
+The reduction keeps a decoded copy of ``STEP`` (eight flops) on the hub's
+gated clock, loaded at every edge from the next value of the ``clk``-side
+copy, and the increments are shifted by that copy.
+The path from the ``clk``-side copy on the port-register branch through the
+decode to the 1,040 increment registers on the gated branch is gone.
+The copy equals ``STEP`` in every cycle in which a sum is kept, because a
+kept sum keeps the hub's gate open for that cycle's edge, so every rule of
+the interface holds to the cycle and the bench passes unchanged.
+
 Units
 -----
 

@@ -1,10 +1,11 @@
 # dcg top clock tree, routing and GDS
 
 # Clock tree, routing and final database, in own sessions on the placed database
-TOP_OPENROAD = TOP_BUILD=$(TOP_BUILD) THREADS=$(TOP_THREADS) DCG_TILE_VIEWS=$(DCG_TILE_VIEWS) \
+top_openroad = TOP_BUILD=$(TOP_BUILD) THREADS=$(1) DCG_TILE_VIEWS=$(DCG_TILE_VIEWS) \
 	DCG_FLOW_SDC=$(TOP_ROOT)/flow/top/dcg.flow.sdc DCG_FUNC_SDC=$(TOP_ROOT)/flow/constraints/dcg.func.sdc \
 	DETAIL_PLACEMENT_ARGS="-max_displacement {200 100}" FLOW_HOME=$(FLOW_HOME) \
-	openroad -no_init -exit -threads $(TOP_THREADS)
+	openroad -no_init -exit -threads $(1)
+TOP_OPENROAD = $(call top_openroad,$(TOP_THREADS))
 TOP_LATE_COMMON = $(TOP_CONFIG_INPUTS) $(TOP_ROOT)/flow/top/corners.tcl $(TOP_ROOT)/flow/top/upper_rc.tcl \
 	$(TOP_ROOT)/flow/top/legalize.tcl $(TOP_ROOT)/flow/top/dcg.flow.sdc $(wildcard $(TOP_ROOT)/flow/constraints/dcg.*.sdc) \
 	$(TOP_ROOT)/flow/common/asap7.tcl $(TOP_ROOT)/flow/common/checks.tcl \
@@ -26,6 +27,11 @@ top-cts: top-place
 # markers but with every net wired is kept, so that the pass reaches the GDS and
 # sign-off's drc reports each marker; the router's count stays in the summary.
 TOP_ROUTE_ACCEPT_MARKERS ?= 0
+
+# The detailed route runs at 10 threads of its own. Its first passes held
+# under 25 GB at 8 threads, and its result depends on the thread count.
+TOP_ROUTE_THREADS ?= 10
+TOP_ROUTE_OPENROAD = $(call top_openroad,$(TOP_ROUTE_THREADS))
 TOP_ROUTE_SUMMARY = $(TOP_BUILD)/reports/5_route.summary
 TOP_ECO_SUMMARY = $(TOP_BUILD)/reports/5_eco.summary
 top_route_accept = { test "$(TOP_ROUTE_ACCEPT_MARKERS)" = 1 && grep -q '^unrouted_nets 0$$' $(1) && \
@@ -37,7 +43,7 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(call top_run_stage,$(TOP_BUILD)/5_route.odb,rm -f $(TOP_ROUTE_SUMMARY) && \
-	  { $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_route.log $(TOP_ROOT)/flow/top/droute.tcl || $(call top_route_accept,$(TOP_ROUTE_SUMMARY)); },\
+	  { $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/5_2_route.log $(TOP_ROOT)/flow/top/droute.tcl || $(call top_route_accept,$(TOP_ROUTE_SUMMARY)); },\
 	  $(TOP_LATE_COMMON) $(TOP_BUILD)/5_1_grt.odb.inputs $(TOP_ROOT)/flow/top/droute.tcl)
 	$(call top_run_stage,$(TOP_BUILD)/5_vias.odb,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_3_vias.log $(TOP_ROOT)/flow/top/pdn_vias.tcl,\
 	  $(TOP_ROOT)/flow/common/asap7.tcl $(TOP_BUILD)/5_route.odb.inputs $(TOP_ROOT)/flow/top/pdn_vias.tcl)

@@ -12,11 +12,13 @@ read_guides $build/5_1_grt.guide
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Route in detail
-# The first run's router reached 47 markers by its sixth pass and then grew
-# to 44 GB over the next ones, so it stops after ten passes.
+# In top-route-3 every marker left after the sixth pass was a short on M3
+# between a signal and a grid via stack (26, 25, 25), and the ninth pass took
+# 28 minutes and 39 GB to clear them. The router stops after eight passes, and
+# the next stage (pdn_vias.tcl) removes the grid vias under such markers.
 utl::teeStringBegin
 detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-  -droute_end_iter 10
+  -droute_end_iter 8
 set route_log [utl::teeStringEnd]
 set counts [lmap {- count} [regexp -all -inline -line {Number of violations = (\d+)} $route_log] {set count}]
 if {![llength $counts]} {
@@ -45,9 +47,33 @@ dict for {name value} $figures {
 }
 close $summary
 
+# Count the markers that the grid-via stage can clear
+set supply 0
+set other 0
+set stream [open $reports/5_route_drc.rpt]
+set sources ""
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+  } elseif {[regexp {^\s*bbox = .* on Layer (\S+)} $line -> layer]} {
+    if {$layer eq "M3" && [regexp {net:(VDD|VSS)\M} $sources]} {
+      incr supply
+    } else {
+      incr other
+    }
+  }
+}
+close $stream
+if {$supply + $other != [lindex $counts end]} {
+  error "route: the marker report holds [expr {$supply + $other}] markers, the router counted [lindex $counts end]"
+}
+puts "route: $supply markers on M3 against a supply, $other others"
+set summary [open $reports/5_route.summary a]
+puts $summary "supply_markers_m3 $supply"
+close $summary
+
 # Stop on a route that did not close
-if {[lindex $counts end] > 0} {
-  error "route: detailed routing ended with [lindex $counts end] violations (by iteration: [join $counts {, }])"
+if {$other > 0} {
+  error "route: detailed routing ended with $other markers that are not on M3 against a supply (by iteration: [join $counts {, }])"
 }
 if {$unrouted} {
   error "route: $unrouted nets without wires"
