@@ -67,6 +67,7 @@
       "+test=masks",
       "+test=converge",
       "+test=freeze",
+      "+test=history",
       "+test=apb"
     ],
     "timescale": "1ns/1ps"

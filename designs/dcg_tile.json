@@ -55,6 +55,7 @@
       "+test=masks",
       "+test=converge",
       "+test=freeze",
+      "+test=history",
       "+test=apb"
     ],
     "instance": "dut.g_phase[0].u_tile",

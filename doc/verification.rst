@@ -75,7 +75,7 @@ Test plan
        window.
      - DR-7, tap-table write in the cycle of the read
    * - ``reset_clk``
-     - 2,255
+     - 2,925
      - ``rst_n`` alone in mid-traffic, low for six edges, for one edge, for
        128 edges and three times for four edges, with mix mask 0x0002 and the
        other fields non-default.
@@ -133,6 +133,20 @@ Test plan
        After the last freeze every accumulator is read back while the codes
        use the tables.
      - DR-9, DR-12, refresh of an entry that APB has just written
+   * - ``history``
+     - 2,105
+     - ``DELAY`` at 31, with every phase's sample lighting segment 0 and
+       every error sign negative, so that a stale pair in any tile gives a
+       non-zero regressor on segment 0 of every tap.
+       Adaptation off for one transfer and on again, and ``rst_n`` low for one
+       edge and for three edges while adaptation runs, each time with every
+       tile's history full.
+       After each, ``acc[t][0]`` of every tap is read, the first read acting at
+       or just before the edge of the first update, where it must still hold
+       the frozen value or 0.
+       Sixteen accumulators, one of every segment, read back after a final
+       freeze.
+     - DR-9, DR-13
    * - ``apb``
      - 9,005
      - Every register with byte strobes and reserved bits, the error responses
@@ -209,15 +223,47 @@ These survivors remain, and no test reaches them:
    * - the enable of ``req_write`` (``dcg_regfile``)
      - the register is read only while a request is pending, when its value
        is the same either way
-   * - the clear of the regressor's history valids on reset or when
-       adaptation is disabled, lost in one tile (``dcg_regressor``; drawn in
-       the top's sign-off run ``top-signoff-1``)
-     - not answered yet, and a real gap: since the mutant survived, no run
-       let a sample from before a reset or a freeze meet an error from after
-       it in that tile in a way that changed an output. A run that
-       re-enables adaptation with a long history delay and errors in the
-       first cycles after it should show the stale regressors in the
-       accumulators; it is not written yet
+
+The clear of the regressor's history valids, lost in one tile
+(``dcg_regressor``, drawn in the top's sign-off run ``top-signoff-1``),
+changes no output.
+The reduction adds a sum only when all 16 tiles flag a valid regressor
+(``in_valid`` in ``dcg_reduction``), and the other 15 tiles flag every stale
+pair as invalid, so the one tile's stale regressors are dropped with the sum.
+The top therefore asserts in every ``clk`` cycle out of reset that the 16
+tiles' ``regr_valid`` bits are all 0 or all 1 (``dcg``), and a failed
+assertion fails a bench run.
+
+The ``history`` run was written for this mutant.
+Its freeze and its resets leave stale samples in every tile's history while
+the first errors after them arrive, so a loss of the clear in all tiles
+changes the accumulators.
+The mutant was also reproduced by hand in a copy of the RTL outside the
+design files, in two forms (valids that keep shifting and valids that hold),
+and the bench was built on that copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of the RTL
+     - ``history``
+     - ``freeze``
+     - ``reset_clk``
+   * - clear lost in tile 5 (either form) or tile 0 (shifting), without the assertion
+     - pass
+     - pass
+     - pass
+   * - clear lost in all 16 tiles, either form, without the assertion
+     - fail
+     - fail
+     - fail
+   * - clear lost in tile 5 (either form) or tile 0 (shifting), with the assertion
+     - fail (assertion)
+     - fail (assertion)
+     - fail (assertion)
+
+The sign-off tool's mutant check has not yet been run with the assertion and
+the ``history`` run in the bench.
 
 Vector files
 ------------

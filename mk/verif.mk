@@ -3,7 +3,7 @@
 PYTHON ?= python3
 VERIF_BUILD ?= build/verif
 VERIF_THREADS ?= 4
-VERIF_RUNS ?= workload reset_clk reset_apb bursts masks converge freeze apb
+VERIF_RUNS ?= workload reset_clk reset_apb bursts masks converge freeze history apb
 VERIF_RTL ?= $(RTL_COMMON) $(RTL_TILE) $(RTL_TOP)
 VERIF_BENCH = $(VERIF_BUILD)/obj/Vdcg_tb
 

@@ -16,7 +16,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
 # Bench runs in the order that they are run
-RUNS = ["workload", "reset_clk", "reset_apb", "bursts", "masks", "converge", "freeze", "apb"]
+RUNS = ["workload", "reset_clk", "reset_apb", "bursts", "masks", "converge", "freeze", "history", "apb"]
 
 
 def load_case(name):

@@ -237,6 +237,16 @@ module dcg
 
   assign scan_out[8] = 1'b0;
 
+  // Check that the tiles flag their regressors alike
+  // The reduction adds a sum only when all 16 tiles flag it valid, so a tile
+  // whose history kept a sample through a freeze or a reset flags valid alone
+  // and changes no output. This assertion is the only check that sees it.
+  always @(posedge clk) begin
+    if (clk_rst_n) begin
+      assert (regr_valid == '0 || regr_valid == '1);
+    end
+  end
+
   dcg_code_bank u_code_bank (
     .clk            (clk),
     .rst_n          (clk_rst_n),
