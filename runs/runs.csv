@@ -32,3 +32,4 @@ top-route-3,2026-12-21,top,route,,,,0,0,,,detailed route of top-route-2's saved 
 top-final-1,2026-12-21,top,final,-44.5,-409.8,-4.8,0,0,7865.4,56195,extracted routed top with the tiles' views; every setup miss from cfg_step[1] through the STEP decode (56 ps of skew between the port-register branch and the hub's gated branch); GDS with the tile merged
 idle-power-top-1,2026-12-21,top,power,,,,,,,,metrics-idle-power at top level on top-final-1: full window 202.27 mW and idle 5.995 mW at TT; ratio 2.96%
 top-signoff-1,2026-12-21,top,signoff,-44.5,-409.8,-4.8,0,0,7865.4,48857,SIGNOFF FAIL: 25 passed; failed ir (VSS 4.33%), slack, clocks (port skew 58.8 ps, pclk leaf slew 197.6 ps), electrical (112 slews at SS, scan_out[8] unbuffered); drc passed on 251 of 1254 windows; power 148.1 mW
+tile-signoff-3,2026-12-21,tile,signoff,152.4,0.0,6.5,0,0,2213.2,14772,SIGNOFF PASS with 26 groups on the 58.4% core; IR 0.24% VDD and 0.26% VSS; power 7.10 mW; record updated

@@ -24,15 +24,15 @@ dcg_tile,bench_idle_end_ns,3355
 dcg_tile,bench_idle_start_ns,2665
 dcg_tile,bench_latency_cycles,8
 dcg_tile,bench_samples_per_cycle,16
-dcg_tile,cell_area_um2,2212.43
-dcg_tile,core_area_um2,4208.66
-dcg_tile,die_area_um2,4510.53
+dcg_tile,cell_area_um2,2213.21
+dcg_tile,core_area_um2,3816.93
+dcg_tile,die_area_um2,4104.56
 dcg_tile,excepted_endpoints,0
 dcg_tile,exceptions,4
-dcg_tile,hold_slack_ns,0.006563
+dcg_tile,hold_slack_ns,0.0065
 dcg_tile,period_ns,1
-dcg_tile,power_mw,7.15952
-dcg_tile,setup_slack_ns,0.135961
+dcg_tile,power_mw,7.10349
+dcg_tile,setup_slack_ns,0.15244
 dcg_tile,synth_cells,14772
 dcg_tile,timed_endpoints,9070
-dcg_tile,wire_length_um,67063.4
+dcg_tile,wire_length_um,66357.1

@@ -75,3 +75,52 @@ views were already written one corner a session.
 
 The figures are those of the first run (setup +136.0 ps, hold +6.6 ps, power
 7.16 mW).
+
+Third run, the core at 58%
+--------------------------
+
+The tile with its core sized from the measured growth of 4.3% (the core of
+run ``tile-route-58``, 89.424 x 45.900 um) was built in this checkout by
+``make tile-final`` and signed off with the record updated
+(``signoff run signoff/dcg_tile.toml -j 6 --record``, run
+``tile-signoff-3``, signoff 1.6d).
+Its bench, mutant and gate-simulation runs used the top's RTL of commit
+``10417f2``, which holds the copy of ``STEP`` in the reduction.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 120 s
+   PASS  clocks       10 of 10 items passed, 378 s
+   PASS  ir           2 of 2 items passed, 809 s
+   PASS  drc          3 of 3 items passed, 942 s
+   PASS  mutants      2 of 2 items passed, 947 s
+   SIGNOFF PASS dcg_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tile-signoff-2``
+     - ``tile-signoff-3``
+   * - die
+     - 4,510.5 um2
+     - 4,104.6 um2
+   * - core
+     - 4,208.7 um2
+     - 3,816.9 um2
+   * - setup at SS
+     - +136.0 ps
+     - +152.4 ps
+   * - hold at FF
+     - +6.6 ps
+     - +6.5 ps
+   * - drop, VDD and VSS
+     - 0.30% at most
+     - 0.24% and 0.26%
+   * - power at TT
+     - 7.16 mW
+     - 7.10 mW
+
+A first attempt of this run failed bench, gate simulation and mutants only
+because ``make vectors`` rewrote the vector files in the same checkout while
+it ran; it was repeated with nothing else writing there.

@@ -54,3 +54,21 @@ leaves its markers (record of the top's clock tree and routing). The correction 
 together with a full top rebuild and with room for the hub's cells: the
 top's own cells are 44,457 at synthesis against a ceiling of 34,000, which
 is the other open item of this floorplan.
+
+In the flow
+-----------
+
+The corrected core went into the flow (``flow/tile/floorplan.tcl``, growth
+0.043) with the next top rebuild.
+``make tile-final`` in this checkout gave the same tile as ``tile-route-58``,
+which sign-off passed again there (``tile-signoff-3``).
+The project's check on the routed database:
+
+.. code-block:: text
+
+   utilization: level         cell um2    area um2  utilization  target  deviation
+   utilization: tile            2229.8      3816.9        58.4%     58%      +0.4
+
+The check was run by ``scripts/metrics.py utilization`` with the first top's
+final database as its top input, since the rebuilt top was not yet routed,
+so only its tile line is taken from this run.
