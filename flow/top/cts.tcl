@@ -23,14 +23,12 @@ set_wire_rc -clock -layer M6
 # Build the tree
 # The tiles' clock pins are sinks with the insertion of the tile's own tree,
 # which the builder reads from their views and balances against.
-# Every sink gets the same number of buffer levels, since the port registers
-# in the north strip sat at the end of deeper branches and arrived 59 ps after
-# their mean at SS against 48 ps at FF (top-signoff-1). Leaves span at most
-# 20 um, since pclk's sparse leaves of up to 50 um reached a pin slew of 198 ps.
+# Leaves span at most 20 um. With the default of 50 um, pclk's sparse leaves
+# reached a pin slew of 198 ps at TT, and the port registers in the north
+# strip arrived up to 59 ps after their mean at SS (top-signoff-1).
 set buffers [lmap drive {4 6f 8 12 16f} {string cat BUFx $drive _ASAP7_75t_L}]
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_max_diameter 20 -balance_levels \
-  -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets
 source [file join [file dirname [info script]] legalize.tcl]
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 
