@@ -34,6 +34,19 @@ The copy equals ``STEP`` in every cycle in which a sum is kept, because a
 kept sum keeps the hub's gate open for that cycle's edge, so every rule of
 the interface holds to the cycle and the bench passes unchanged.
 
+A second change, in commit ``7b8e40f``, adds only an assertion to the top:
+in every ``clk`` cycle out of reset, the 16 tiles' regressor-valid flags
+agree.
+Its reason is a surviving mutant of the top's sign-off run
+``top-signoff-1`` (one tile's history clear taken out), which the sum at the
+ports hides; the assertion fails three bench runs on hand-made copies of that
+mutant (Verification, Mutants).
+The next commit gives the assertion a start condition (``rst_n`` low at two
+edges in a row) and two flags for it, because the tile's gate simulation
+failed the first form before the reset had acted (Verification, Mutants).
+Synthesis removes the assertion and its flags, so the netlist is the one of
+``10417f2``.
+
 Units
 -----
 

@@ -233,6 +233,16 @@ pair as invalid, so the one tile's stale regressors are dropped with the sum.
 The top therefore asserts in every ``clk`` cycle out of reset that the 16
 tiles' ``regr_valid`` bits are all 0 or all 1 (``dcg``), and a failed
 assertion fails a bench run.
+The assertion starts once ``rst_n`` has been low at two ``clk`` edges in a
+row, which flushes the reset synchronizer.
+Its first form (commit ``7b8e40f``) checked from the first edge at which
+``clk_rst_n`` read high, and the tile's sign-off run ``tile-signoff-4``
+failed gate simulation with it: from each of the three random starts,
+``clk_rst_n`` and the tiles' valids held power-up values at the first edge,
+and the assertion failed there, before the reset had acted (from all ones it
+passed).
+With the start condition, the tile's gate simulation passes all 18 runs
+(``signoff run signoff/dcg_tile.toml --only gatesim,bench,design``).
 
 The ``history`` run was written for this mutant.
 Its freeze and its resets leave stale samples in every tile's history while
@@ -261,6 +271,11 @@ and the bench was built on that copy:
      - fail (assertion)
      - fail (assertion)
      - fail (assertion)
+
+The last row was taken again with the assertion's start condition, for the
+shifting form in tile 5 only: ``history``, ``freeze`` and ``reset_clk`` fail
+on the assertion and ``workload`` passes.
+The holding form and tile 0 were not run again.
 
 The sign-off tool's mutant check has not yet been run with the assertion and
 the ``history`` run in the bench.

@@ -241,8 +241,22 @@ module dcg
   // The reduction adds a sum only when all 16 tiles flag it valid, so a tile
   // whose history kept a sample through a freeze or a reset flags valid alone
   // and changes no output. This assertion is the only check that sees it.
+  // It starts once rst_n has been low at two edges in a row, which flushes
+  // the reset synchronizer: before that, the synchronizer and the tiles hold
+  // their power-up values, and clk_rst_n can read high. The two flags serve
+  // only the assertion, which synthesis removes with them.
+  logic rst_low;
+  logic regr_check;
+  initial begin
+    rst_low = 1'b0;
+    regr_check = 1'b0;
+  end
   always @(posedge clk) begin
-    if (clk_rst_n) begin
+    rst_low <= !rst_n;
+    if (rst_low && !rst_n) begin
+      regr_check <= 1'b1;
+    end
+    if (clk_rst_n && regr_check) begin
       assert (regr_valid == '0 || regr_valid == '1);
     end
   end
