@@ -33,3 +33,6 @@ top-final-1,2026-12-21,top,final,-44.5,-409.8,-4.8,0,0,7865.4,56195,extracted ro
 idle-power-top-1,2026-12-21,top,power,,,,,,,,metrics-idle-power at top level on top-final-1: full window 202.27 mW and idle 5.995 mW at TT; ratio 2.96%
 top-signoff-1,2026-12-21,top,signoff,-44.5,-409.8,-4.8,0,0,7865.4,48857,SIGNOFF FAIL: 25 passed; failed ir (VSS 4.33%), slack, clocks (port skew 58.8 ps, pclk leaf slew 197.6 ps), electrical (112 slews at SS, scan_out[8] unbuffered); drc passed on 251 of 1254 windows; power 148.1 mW
 tile-signoff-3,2026-12-21,tile,signoff,152.4,0.0,6.5,0,0,2213.2,14772,SIGNOFF PASS with 26 groups on the 58.4% core; IR 0.24% VDD and 0.26% VSS; power 7.10 mW; record updated
+tile-final-2,2026-12-21,tile,final,152.4,0.0,6.5,0,0,2213.2,15177,make tile-final at 8 threads in this checkout on a new machine (commit 195b1de) in 31 min; same figures as tile-route-58; 58.4% utilization; views for top pass 2
+tile-signoff-4,2026-12-21,tile,signoff,152.4,0.0,6.5,0,0,2213.2,14772,SIGNOFF FAIL on tile-final-2: 26 passed; gatesim 0 of 18 (the regressor-valid assertion of 7b8e40f fails at the first edge from random starts before reset has acted); fixed in 3f4f8c5
+tile-signoff-5,2026-12-21,tile,signoff,152.4,0.0,6.5,0,0,2213.2,14772,SIGNOFF PASS on tile-final-2 with the assertion's start condition (3f4f8c5): 26 groups; gatesim 18 of 18; IR 0.24% VDD and 0.26% VSS; 7.10 mW; --record left runs/signoff.csv unchanged

@@ -124,3 +124,40 @@ Its bench, mutant and gate-simulation runs used the top's RTL of commit
 A first attempt of this run failed bench, gate simulation and mutants only
 because ``make vectors`` rewrote the vector files in the same checkout while
 it ran; it was repeated with nothing else writing there.
+
+Fourth and fifth runs, the top's assertion
+------------------------------------------
+
+The tile was rebuilt in this checkout on a new machine by ``make tile-final``
+at 8 threads from commit ``195b1de`` (run ``tile-final-2``, 31 minutes), with
+the same figures as ``tile-route-58``: setup +152.4 ps at SS, hold +6.5 ps at
+FF, 15,177 cells, 58.4% of the core.
+Its sign-off run (``tile-signoff-4``, ``-j 6``) was the first to carry the
+top's regressor-valid assertion of commit ``7b8e40f``, and failed gate
+simulation alone:
+
+.. code-block:: text
+
+   FAIL  gatesim      0 of 18 items passed, 662 s
+           fail synth/test=workload: fails from seed1, seed2, seed3: %Error: dcg.sv:246: Assertion failed in dcg_tb.dut: 'assert' failed.
+   SIGNOFF FAIL dcg_tile (not signed off): 26 passed; failed: gatesim; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Every run failed at 1000 ps, the first ``clk`` edge, from each random start
+and passed from all ones: the assertion checked the tiles' valids as soon
+as ``clk_rst_n`` read high, and before the reset had acted both hold
+power-up values.
+Commit ``3f4f8c5`` starts the assertion once ``rst_n`` has been low at two
+edges in a row; ``--only gatesim,bench,design`` then passed 18 of 18 gate
+runs, and the whole run on the same layout (``tile-signoff-5``, ``-j 4
+--record``, 22 minutes) passed, with every recorded figure unchanged:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 701 s
+   PASS  gatesim      18 of 18 items passed, 965 s
+   PASS  drc          3 of 3 items passed, 1287 s
+   PASS  mutants      2 of 2 items passed, 1310 s
+   SIGNOFF PASS dcg_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its drop is 0.24% on VDD and 0.26% on VSS, and its power 7.10 mW at TT, as
+in ``tile-signoff-3``.
