@@ -28,9 +28,10 @@ top-cts: top-place
 # sign-off's drc reports each marker; the router's count stays in the summary.
 TOP_ROUTE_ACCEPT_MARKERS ?= 0
 
-# The detailed route runs at 10 threads of its own. Its first passes held
-# under 25 GB at 8 threads, and its result depends on the thread count.
-TOP_ROUTE_THREADS ?= 10
+# The detailed route runs at 14 of the machine's 15 cores, with nothing else
+# beside it: it is the longest stage of the pass. Its first passes held under
+# 25 GB at 8 threads, and its result depends on the thread count.
+TOP_ROUTE_THREADS ?= 14
 TOP_ROUTE_OPENROAD = $(call top_openroad,$(TOP_ROUTE_THREADS))
 TOP_ROUTE_SUMMARY = $(TOP_BUILD)/reports/5_route.summary
 TOP_ECO_SUMMARY = $(TOP_BUILD)/reports/5_eco.summary

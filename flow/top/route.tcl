@@ -53,8 +53,30 @@ set before [report_top_timing 5_grt_before $reports]
 # by up to 4.8 ps at FF with 10 ps here.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 25
+
+# Repair hold on the global route's parasitics, held fixed
+# On global-route parasitics every delay cell reroutes its nets and the
+# router counts overflow over the whole die again: about one insertion a
+# second for over 6,000 endpoints, most of them the reduction's input
+# registers, one flop a tile output (run top-grt-2, stopped after 80 minutes
+# in its first pass). The global route's parasitics are written as SPEF and
+# read back over placement estimates, so that repair estimates only the nets
+# that it changes, from placement; the incremental route then routes them,
+# and the figures come from the global route again. On this database the
+# read-back read setup +18.2 ps and hold -20.3 ps against +12.5 ps and
+# -21.4 ps from the router itself. The incremental route starts ahead of the
+# repair, so that the router learns each net that repair makes: started after
+# it, detailed placement crashed in the router's callback on a moved delay
+# cell (SIGSEGV in GlobalRouter::addDirtyNet).
+set hold_spef $build/5_1_grt_hold
+estimate_parasitics -global_routing -spef_file $hold_spef.spef
+estimate_parasitics -placement
+foreach scene {slow fast} {
+  read_spef -corner $scene ${hold_spef}_$scene.spef
+}
 global_route -start_incremental
+repair_timing -hold -hold_margin 25
+file delete ${hold_spef}_slow.spef ${hold_spef}_fast.spef
 source [file join [file dirname [info script]] legalize.tcl]
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental
