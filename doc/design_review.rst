@@ -74,8 +74,9 @@ and the verification page lists what each run checks.
      - the floorplan stage's derivation and the placement check; routed
        tile at 53.0% of its core (run ``tile-route-1``), 5 points under the
        target, because the tile grew 4.3% from placement against the 15%
-       allowed; the corrected core routes at 58.4% (run ``tile-route-58``)
-       and waits for the next top rebuild, since it shrinks the hub
+       allowed; the corrected core routes at 58.4% (run ``tile-route-58``,
+       rebuilt in ``tile-final-2`` with the same figures and signed off in
+       ``tile-signoff-5``), and the second top pass is built on it
    * - DR-7
      - Tap 0 of phase 0 needs phase 15 of vector n-1, which the bank had
        overwritten.

@@ -36,3 +36,7 @@ tile-signoff-3,2026-12-21,tile,signoff,152.4,0.0,6.5,0,0,2213.2,14772,SIGNOFF PA
 tile-final-2,2026-12-21,tile,final,152.4,0.0,6.5,0,0,2213.2,15177,make tile-final at 8 threads in this checkout on a new machine (commit 195b1de) in 31 min; same figures as tile-route-58; 58.4% utilization; views for top pass 2
 tile-signoff-4,2026-12-21,tile,signoff,152.4,0.0,6.5,0,0,2213.2,14772,SIGNOFF FAIL on tile-final-2: 26 passed; gatesim 0 of 18 (the regressor-valid assertion of 7b8e40f fails at the first edge from random starts before reset has acted); fixed in 3f4f8c5
 tile-signoff-5,2026-12-21,tile,signoff,152.4,0.0,6.5,0,0,2213.2,14772,SIGNOFF PASS on tile-final-2 with the assertion's start condition (3f4f8c5): 26 groups; gatesim 18 of 18; IR 0.24% VDD and 0.26% VSS; 7.10 mW; --record left runs/signoff.csv unchanged
+top-place-3,2026-12-21,top,place,81.8,0.0,11.9,0,,7497,52756,second pass on tile-final-2's views; STEP decode registered on the hub's branch (10417f2); hub usage 73% mean
+top-cts-2,2026-12-21,top,cts,7.6,0.0,8.8,,,,,leaf clusters at most 20 um; before repair -138.7 ps setup and -128.2 ps hold; top sinks 347.6-494.4 ps and tile pins 210.6-236.4 ps at SS
+top-grt-2,2026-12-21,top,global route,12.5,0.0,-21.4,0,,,,before repair; repair_design 464 buffers; hold repair on global-route parasitics found 6091 endpoints and inserted about one delay cell a second (router's overflow count over the whole die after each); stopped after 80 minutes with nothing written
+top-grt-3,2026-12-21,top,global route,22.2,0.0,3.5,0,,,,hold repair on the global route's SPEF read back over placement estimates: 8032 delay cells for 6130 endpoints in minutes; 464 slew and cap buffers; 34 min at 8 threads

@@ -10,8 +10,8 @@ pairs in the DAC's segment order. It is hardened on ASAP7 as a top level,
 `dcg`, that holds 16 copies of one hardened tile, `dcg_tile`, one for each
 phase.
 
-**The design is not signed off.** The tile is routed and passes sign-off
-(SIGNOFF PASS, runs tile-signoff-1 and, under signoff 1.6d, tile-signoff-2).
+**The design is not signed off.** The tile is routed at 58.4% of its core and
+passes sign-off (SIGNOFF PASS, run tile-signoff-5, runs/tile_signoff.rst).
 The top is routed with no marker and taken to GDS with the tile merged (runs
 top-route-3 and top-final-1), and its whole sign-off run (top-signoff-1,
 runs/top_signoff.rst) passes 25 groups, drc, lvs, routing and gate
@@ -26,9 +26,13 @@ checkout with the same figures, and the rest of its stages ran one by one
 (runs/make_signoff.rst); it has not run end to end in one go.
 
 The RTL is frozen at commit 25ec1fe. A later RTL change needs a reason from a
-report, a review or a failing test. The top's failing placed paths were fixed
-without one: the reset synchronizers moved into the hub, and repair after the
-clock tree sized up the STEP decode.
+report, a review or a failing test. Three have been made since, each with its
+reason in doc/plan.rst (its opening section): 10417f2 registers a copy of STEP on the hub's
+gated clock (the setup miss of top-signoff-1), 7b8e40f asserts that the tiles'
+regressor-valid flags agree (a mutant that no output shows), and 3f4f8c5
+starts that assertion only after the reset has acted (the tile's gate
+simulation in tile-signoff-4). Synthesis removes the assertion, so the top's
+netlist is the one of 10417f2.
 
 ![Routed tile, 93.9 x 48.1 um](runs/images/dcg_tile_routed.png)
 
@@ -46,12 +50,12 @@ commits change only records and documents.
 | --- | --- | --- | --- |
 | Throughput | 16 samples a cycle | 16.000 | bench `workload` (signoff `bench`) |
 | Latency, sample to code | at most 13 cycles | 8 | bench `workload` |
-| Compute clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps | routed and extracted: setup +136.0 ps at SS, hold +6.6 ps at FF, skew 29.0 ps | tile-signoff-1 (SIGNOFF PASS) |
+| Compute clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps | routed and extracted: setup +152.4 ps at SS, hold +6.5 ps at FF, skew 24.0 ps at SS | tile-final-2, tile-signoff-5 (SIGNOFF PASS) |
 | Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | routed and extracted: setup -44.5 ps at SS (14 endpoints, all from the STEP register), hold -4.8 ps at FF (5 endpoints); flat across the hierarchy -45.0 ps and -13.0 ps | top-signoff-1, metrics-flat-timing on top-final-1 |
 | Hold at SS and FF, 8 ps | no negative slack | tile +6.6 ps at FF; top -4.8 ps at FF by the tiles' views, -13.0 ps flat | tile-signoff-1, top-signoff-1, metrics-flat-timing |
 | Tile size | about 24,000 cells (ceiling 48,000) | 14,831 cells at synthesis, `TAPS = 5` | tile-synth-taps5 |
 | Top's own size | about 17,000 cells (ceiling 34,000) | 44,457 cells at synthesis without buffers and ties (48,857 with them), 56,195 in the final top, at `TAPS = 5` with ABC's adders; over the estimate and the ceiling, within sign-off's size bar of 1.5 times | top-synth-taps5, top-final-1 |
-| Tile utilization | 58% routed | 53.0% routed (core sized for 15% growth, tile grew 4.3%); a corrected core routes clean at 58.4% and waits for the next top rebuild | tile-route-1, tile-route-58 |
+| Tile utilization | 58% routed | 58.4% routed (core sized from the measured 4.3% growth) | tile-route-58, tile-final-2 |
 | Top outline | roughly square, channels at most 12 um | 329.3 x 371.5 um, channels and strips 11.84 to 11.95 um | check-top-floorplan |
 | Routing layers | tile M1 to M5, top M2 to M7, M8 and M9 power | held by the flow and checked | check-tile-floorplan, check-top-floorplan |
 | Global-route overflow and route markers | none | tile 0 and 0; top 0 overflow, 0 markers after the ninth detailed pass | tile-route-1, top-route-3 |
