@@ -206,7 +206,8 @@ The tree already delays the register tree by a chain of seven BUFx16f
 balance the tiles' internal insertion, and on the global route the input
 registers' clock arrives within the spread of the tiles' own registers
 (259 to 302 ps against 147 to 171 ps at the tiles' pins plus 115 ps, at FF,
-without the clock port's own 18 ps).
+from one arrival report for both, in a scratch session on the clock-tree
+database after a global route).
 The 25 ps margin is what turns most of them into endpoints, so each of the
 2,560 needs one delay cell or more.
 Freeing the kit's HB delay cells for the repair alone, tried in a scratch
