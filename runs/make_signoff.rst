@@ -48,3 +48,17 @@ not write; it now runs ``make vectors`` first.
 What ``make signoff`` still needs from the machine: the top's detailed route
 alone needs about 43 GB of the 47 GB, so nothing else may run beside it, and
 the whole pass takes most of a working day at 8 threads, the top's route alone 3 h 19 min.
+
+On a new machine
+----------------
+
+The machine was replaced between sessions, with ``build/`` gone.
+This checkout rebuilt the tile with ``make tile-final`` at 8 threads in
+31 minutes (``tile-final-2``, the figures of ``tile-route-58``) and took the
+top from synthesis through global route with the same make targets
+(``top-place-3``, ``top-cts-2``, ``top-grt-3``: synthesis, floorplan and
+placement 38 minutes, the tree 10, the route stage 34 with the
+held parasitics for hold repair).
+The route stage's first form took over 80 minutes in hold repair alone
+before it was stopped (``top-grt-2``, Second top pass).
+``make signoff`` itself was not run end to end here either.

@@ -20,7 +20,11 @@ STEP register, hold -4.8 ps), electrical (data slew, an unbuffered
 `scan_out[8]`), clocks (port-register skew, `pclk` leaf slew) and ir (VSS
 4.33% against 2.5% in a channel row under the tiles' grid halo). Each of
 these needs another pass of the top's route, which takes 3 h 19 min and
-43 GB. signoff/pending lists every open item with its figure and cause.
+43 GB. A second pass with the fixes for all of them (runs/top_pass2.rst)
+has reached global route with no overflow, setup +22.2 ps at SS and hold
++3.5 ps at FF (run top-grt-3); its detailed route, GDS and sign-off run are
+still to come. signoff/pending lists every open item with its figure and
+cause.
 `make signoff` has rebuilt the tile and the top's placement from a clean
 checkout with the same figures, and the rest of its stages ran one by one
 (runs/make_signoff.rst); it has not run end to end in one go.
@@ -40,27 +44,30 @@ netlist is the one of 10417f2.
 
 ## Targets and results
 
-Every figure comes from the frozen RTL of commit 25ec1fe (`TAPS = 5`) and the run
-named beside it; runs/runs.csv holds every run and runs/*.rst the records. Only the
-tile is signed off; the top's figures are from its first routed pass (top-route-3,
-top-final-1, top-signoff-1), built by the flow as committed at 37d172a, whose later
-commits change only records and documents.
+Every figure names the run that made it; runs/runs.csv holds every run and
+runs/*.rst the records. Only the tile is signed off. Its figures come from
+tile-final-2 and tile-signoff-5 (commit 3f4f8c5's RTL, `TAPS = 5`). The top's
+routed figures are from its first pass (top-route-3, top-final-1,
+top-signoff-1), built from the frozen RTL of 25ec1fe by the flow as committed
+at 37d172a; the second pass's (top-place-3 to top-grt-3) come from the RTL of
+7b8e40f, whose netlist equals that of 3f4f8c5 but for source-line attributes,
+and the flow of ebc36a0.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 16 samples a cycle | 16.000 | bench `workload` (signoff `bench`) |
 | Latency, sample to code | at most 13 cycles | 8 | bench `workload` |
 | Compute clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps | routed and extracted: setup +152.4 ps at SS, hold +6.5 ps at FF, skew 24.0 ps at SS | tile-final-2, tile-signoff-5 (SIGNOFF PASS) |
-| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | routed and extracted: setup -44.5 ps at SS (14 endpoints, all from the STEP register), hold -4.8 ps at FF (5 endpoints); flat across the hierarchy -45.0 ps and -13.0 ps | top-signoff-1, metrics-flat-timing on top-final-1 |
-| Hold at SS and FF, 8 ps | no negative slack | tile +6.6 ps at FF; top -4.8 ps at FF by the tiles' views, -13.0 ps flat | tile-signoff-1, top-signoff-1, metrics-flat-timing |
+| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | first pass, routed and extracted: setup -44.5 ps at SS (14 endpoints, all from the STEP register), hold -4.8 ps at FF (5 endpoints); flat across the hierarchy -45.0 ps and -13.0 ps. Second pass at global route: setup +22.2 ps, hold +3.5 ps | top-signoff-1, metrics-flat-timing on top-final-1; top-grt-3 |
+| Hold at SS and FF, 8 ps | no negative slack | tile +6.5 ps at FF; top -4.8 ps at FF by the tiles' views, -13.0 ps flat (first pass); +3.5 ps at global route (second pass) | tile-signoff-5, top-signoff-1, metrics-flat-timing, top-grt-3 |
 | Tile size | about 24,000 cells (ceiling 48,000) | 14,831 cells at synthesis, `TAPS = 5` | tile-synth-taps5 |
 | Top's own size | about 17,000 cells (ceiling 34,000) | 44,457 cells at synthesis without buffers and ties (48,857 with them), 56,195 in the final top, at `TAPS = 5` with ABC's adders; over the estimate and the ceiling, within sign-off's size bar of 1.5 times | top-synth-taps5, top-final-1 |
 | Tile utilization | 58% routed | 58.4% routed (core sized from the measured 4.3% growth) | tile-route-58, tile-final-2 |
 | Top outline | roughly square, channels at most 12 um | 329.3 x 371.5 um, channels and strips 11.84 to 11.95 um | check-top-floorplan |
 | Routing layers | tile M1 to M5, top M2 to M7, M8 and M9 power | held by the flow and checked | check-tile-floorplan, check-top-floorplan |
-| Global-route overflow and route markers | none | tile 0 and 0; top 0 overflow, 0 markers after the ninth detailed pass | tile-route-1, top-route-3 |
+| Global-route overflow and route markers | none | tile 0 and 0; top 0 overflow, 0 markers after the ninth detailed pass (first pass); second pass 0 overflow | tile-final-2, top-route-3, top-grt-3 |
 | SLVT share | at most 32% of cells | tile 21.1%; top's own 15.4%; flat 20.1%, on the final databases | metrics-slvt on top-final-1 |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.30%; top VDD 2.41%, VSS 4.33% (missed: a channel row under the tiles' grid halo) | tile-signoff-1, top-signoff-1 |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.24% VDD, 0.26% VSS; top VDD 2.41%, VSS 4.33% (missed in the first pass: a channel row under the tiles' grid halo; the second pass's grid gives those rows via stacks and is not yet measured) | tile-signoff-5, top-signoff-1 |
 | Idle power | at most 15% of full load | top 2.96% (202.27 mW full, 6.00 mW idle at TT, final netlist and extraction); tile alone 1.93% | metrics-idle-power on top-final-1 and tile-route-1 |
 | Bench, coverage, mutants, gate simulation | sign-off's bars | pass at both levels, gate simulation on both final netlists | `make ci`, tile-signoff-2, top-signoff-1 |
 | Scan shift | every chain shifts every bit | tile 2 chains of 1,079 flops; top 9 chains, 41,877 flops; pass on both routed netlists | check-scan-shift on top-final-1 |
