@@ -217,3 +217,31 @@ because its slew repair had run outside the incremental route).
 The next pass needs a smaller count with the same margin: the input
 registers on a branch that arrives earlier than the tiles' registers, as
 the setup slack of 571 ps into them allows.
+
+Detailed route
+--------------
+
+``make -o top-grt top-route`` routed the saved global route of ``top-grt-3``
+in detail at 14 threads (run ``top-route-4``).
+Pin access took 6 minutes and track assignment about 30.
+The router's passes, against the first pass's ``top-route-3`` at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - ``top-route-3``: markers
+     - ``top-route-4``: markers
+     - ``top-route-4``: time, peak memory
+   * - 0
+     - 21,932
+     - 23,368
+     - 29 min 47 s, 28.4 GB
+   * - 1
+     - 4,394
+     - 4,883
+     - 35 min 40 s, 29.6 GB
+
+The run was still in its third pass when the session ended, so it wrote
+nothing; the second pass's detailed route, extraction, GDS and sign-off run
+are still to be done, from ``top-grt-3``'s saved global route.
