@@ -40,4 +40,4 @@ top-place-3,2026-12-21,top,place,81.8,0.0,11.9,0,,7497,52756,second pass on tile
 top-cts-2,2026-12-21,top,cts,7.6,0.0,8.8,,,,,leaf clusters at most 20 um; before repair -138.7 ps setup and -128.2 ps hold; top sinks 347.6-494.4 ps and tile pins 210.6-236.4 ps at SS
 top-grt-2,2026-12-21,top,global route,12.5,0.0,-21.4,0,,,,before repair; repair_design 464 buffers; hold repair on global-route parasitics found 6091 endpoints and inserted about one delay cell a second (router's overflow count over the whole die after each); stopped after 80 minutes with nothing written
 top-grt-3,2026-12-21,top,global route,22.2,0.0,3.5,0,,,,hold repair on the global route's SPEF read back over placement estimates: 8032 delay cells for 6130 endpoints in minutes; 464 slew and cap buffers; 34 min at 8 threads
-top-route-4,2026-12-21,top,route,,,,0,,,,detailed route of top-grt-3 at 14 threads: 23368 and 4883 markers after passes 0 and 1 (29 min 47 s and 35 min 40 s; peak 29.6 GB); stopped in pass 2 when the session ended; nothing written
+top-route-4,2026-12-21,top,route,,,,0,34,,,detailed route of top-grt-3 at 14 threads in 98 min: 23368 4883 4297 394 76 41 38 36 34 markers by pass; all 34 on M3 against a supply; grid-via stage removed 61 vias; peak 29.6 GB; not yet extracted or signed off

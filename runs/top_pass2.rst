@@ -222,26 +222,22 @@ Detailed route
 --------------
 
 ``make -o top-grt top-route`` routed the saved global route of ``top-grt-3``
-in detail at 14 threads (run ``top-route-4``).
-Pin access took 6 minutes and track assignment about 30.
-The router's passes, against the first pass's ``top-route-3`` at 8 threads:
+in detail at 14 threads (run ``top-route-4``) in 98 minutes: pin access 6,
+track assignment about 30, the first two passes 30 and 36, the other seven
+26 in all, peak 29.6 GB.
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - Pass
-     - ``top-route-3``: markers
-     - ``top-route-4``: markers
-     - ``top-route-4``: time, peak memory
-   * - 0
-     - 21,932
-     - 23,368
-     - 29 min 47 s, 28.4 GB
-   * - 1
-     - 4,394
-     - 4,883
-     - 35 min 40 s, 29.6 GB
+   route: violations by iteration: 23368, 4883, 4297, 394, 76, 41, 38, 36, 34
+   route: 34 markers on M3 against a supply, 0 others
+   pdn_vias: 34 of 34 markers are on M3 against a supply
+   pdn_vias: removed 61 grid vias; 0 markers had none
 
-The run was still in its third pass when the session ended, so it wrote
-nothing; the second pass's detailed route, extraction, GDS and sign-off run
-are still to be done, from ``top-grt-3``'s saved global route.
+The first pass's route (``top-route-3``, 8 threads) counted 21,932, 4,394,
+3,589, 329, 53, 26, 25, 25 and then 0 in a ninth pass of 28 minutes.
+Every marker left here is a signal against a grid via stack on M3, as the
+route stage accepts, and the grid-via stage took out the 61 vias under them.
+Whether the routed top is clean is for the final stage's check and the
+sign-off run's drc, which did not run in this session: the extraction, GDS
+and sign-off run of the second pass are still to be done, from
+``build/top/5_vias.odb``.

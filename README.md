@@ -22,8 +22,9 @@ STEP register, hold -4.8 ps), electrical (data slew, an unbuffered
 these needs another pass of the top's route, which takes 3 h 19 min and
 43 GB. A second pass with the fixes for all of them (runs/top_pass2.rst)
 has reached global route with no overflow, setup +22.2 ps at SS and hold
-+3.5 ps at FF (run top-grt-3); its detailed route, GDS and sign-off run are
-still to come. signoff/pending lists every open item with its figure and
++3.5 ps at FF (run top-grt-3), and is routed in detail with its last 34
+markers on grid via stacks, whose vias the grid-via stage took out (run
+top-route-4); its extraction, GDS and sign-off run are still to come. signoff/pending lists every open item with its figure and
 cause.
 `make signoff` has rebuilt the tile and the top's placement from a clean
 checkout with the same figures, and the rest of its stages ran one by one
