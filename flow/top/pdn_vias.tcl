@@ -8,7 +8,8 @@
 # -repair_pdn_vias does. A new detailed-routing session on the whole top costs
 # as much as the route itself, so the stage edits the routed database alone;
 # every row keeps its other stacks, one pair every 10.8 um, and sign-off's drc
-# judges the result.
+# judges the result. A stack that is the last on its rail segment stays, with
+# its marker (below).
 
 source [file join [file dirname [info script]] .. common asap7.tcl]
 set build $::env(TOP_BUILD)
@@ -75,6 +76,7 @@ foreach name {VDD VSS} {
   }
 }
 set remove {}
+set under {}
 set unmatched 0
 foreach marker $markers {
   lassign $marker type sources mx0 my0 mx1 my1
@@ -84,12 +86,88 @@ foreach marker $markers {
     lassign $box bx0 by0 bx1 by1
     if {$bx0 <= $mx1 && $bx1 >= $mx0 && $by0 <= $my1 && $by1 >= $my0} {
       dict set remove $sbox 1
+      dict lappend under $marker $sbox
       set found 1
     }
   }
   if {!$found} {
     puts "pdn_vias: no grid via under $type ($sources) at [expr {$mx0 / 1000.0}] [expr {$my0 / 1000.0}]"
     incr unmatched
+  }
+}
+
+# Keep each stack that is the last whole one on its rail segment; a stack is
+# broken when any of its vias goes. A row segment in the strip under a single
+# M7 strap (the top's right edge, x 305.1 to 314.9 um) has one stack, and
+# removing it leaves the segment's rails unconnected, which the final stage's
+# supply check stops on (second top pass, 5_vias of top-route-4: two VSS
+# rails). Their markers stay for sign-off's drc.
+proc via_layers {sbox} {
+  set via [$sbox getTechVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getBlockVia]
+  }
+  return [[$via getBottomLayer] getName]-[[$via getTopLayer] getName]
+}
+set broken {}
+foreach sbox [dict keys $remove] {
+  dict set broken [$sbox getViaXY] 1
+}
+set kept_stacks {}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set rails {}
+  set feeds {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        if {[via_layers $sbox] eq "M2-M3"} {
+          lappend feeds $sbox
+        }
+      } elseif {[[$sbox getTechLayer] getName] eq "M2" && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
+        lappend rails $sbox
+      }
+    }
+  }
+  foreach rail $rails {
+    set on_rail {}
+    foreach feed $feeds {
+      lassign [$feed getViaXY] x y
+      if {$x >= [$rail xMin] && $x <= [$rail xMax] && $y >= [$rail yMin] && $y <= [$rail yMax]} {
+        lappend on_rail $feed
+      }
+    }
+    set left 0
+    foreach feed $on_rail {
+      if {![dict exists $broken [$feed getViaXY]]} {
+        incr left
+      }
+    }
+    if {[llength $on_rail] > 0 && $left == 0} {
+      foreach feed $on_rail {
+        dict set kept_stacks [$feed getViaXY] $name
+      }
+    }
+  }
+}
+set kept 0
+foreach sbox [dict keys $remove] {
+  if {[dict exists $kept_stacks [$sbox getViaXY]]} {
+    dict unset remove $sbox
+    incr kept
+  }
+}
+dict for {xy name} $kept_stacks {
+  puts "pdn_vias: kept the $name stack at [lmap c $xy {expr {$c / 1000.0}}], the last on its rail"
+}
+set kept_markers 0
+dict for {marker sboxes} $under {
+  foreach sbox $sboxes {
+    if {![dict exists $remove $sbox]} {
+      incr kept_markers
+      puts "pdn_vias: marker left: [lindex $marker 0] ([lindex $marker 1])"
+      break
+    }
   }
 }
 
@@ -106,11 +184,14 @@ foreach sbox [dict keys $remove] {
 dict for {kind count} $kinds {
   puts "pdn_vias: $count of them $kind"
 }
-puts "pdn_vias: removed [dict size $remove] grid vias; $unmatched markers had none"
+puts "pdn_vias: removed [dict size $remove] grid vias, kept $kept in [dict size $kept_stacks] stacks with $kept_markers markers; $unmatched markers had none"
 write_db $build/5_vias.odb
 set summary [open $reports/5_vias.summary w]
 puts $summary "router_markers $total"
 puts $summary "supply_markers_m3 [llength $markers]"
 puts $summary "vias_removed [dict size $remove]"
 puts $summary "markers_without_via $unmatched"
+puts $summary "stacks_kept [dict size $kept_stacks]"
+puts $summary "vias_kept $kept"
+puts $summary "markers_left $kept_markers"
 close $summary
