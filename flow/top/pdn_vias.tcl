@@ -96,6 +96,22 @@ foreach marker $markers {
   }
 }
 
+# Take out the stack's other via on M3 too. The M2-M3 via's M3 shape is a
+# little smaller than the M3-M4 via's, so a marker may touch only the larger;
+# with that one gone the smaller still broke the spacing rule in sign-off's
+# routing check (three markers of the second top pass), and it no longer
+# feeds anything.
+set stack_m3 {}
+foreach entry $vias {
+  lassign $entry box sbox
+  dict lappend stack_m3 [$sbox getViaXY] $sbox
+}
+foreach sbox [dict keys $remove] {
+  foreach other [dict get $stack_m3 [$sbox getViaXY]] {
+    dict set remove $other 1
+  }
+}
+
 # Keep each stack that is the last whole one on its rail segment; a stack is
 # broken when any of its vias goes. A row segment in the strip under a single
 # M7 strap (the top's right edge, x 305.1 to 314.9 um) has one stack, and
