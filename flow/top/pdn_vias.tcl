@@ -8,8 +8,9 @@
 # -repair_pdn_vias does. A new detailed-routing session on the whole top costs
 # as much as the route itself, so the stage edits the routed database alone;
 # every row keeps its other stacks, one pair every 10.8 um, and sign-off's drc
-# judges the result. A stack that is the last on its rail segment stays, with
-# its marker (below).
+# judges the result. A stack that is the last whole one on its rail segment
+# stays, and its two M3 vias are narrowed to the cuts clear of the marker
+# (below); sign-off's routing and drc checks judge those too.
 
 source [file join [file dirname [info script]] .. common asap7.tcl]
 set build $::env(TOP_BUILD)
@@ -117,7 +118,7 @@ foreach sbox [dict keys $remove] {
 # M7 strap (the top's right edge, x 305.1 to 314.9 um) has one stack, and
 # removing it leaves the segment's rails unconnected, which the final stage's
 # supply check stops on (second top pass, 5_vias of top-route-4: two VSS
-# rails). Their markers stay for sign-off's drc.
+# rails). They are narrowed further down.
 proc via_layers {sbox} {
   set via [$sbox getTechVia]
   if {$via eq "NULL"} {
@@ -176,14 +177,71 @@ foreach sbox [dict keys $remove] {
 dict for {xy name} $kept_stacks {
   puts "pdn_vias: kept the $name stack at [lmap c $xy {expr {$c / 1000.0}}], the last on its rail"
 }
+
+# Narrow the kept stacks' M3 vias away from their markers
+# A kept stack's M2-M3 and M3-M4 vias are arrays of one row of cuts. Each is
+# replaced by the longest run of its own cuts whose M3 shape stays at least
+# narrow_clearance from every marker on it, in a via of the same kind with
+# fewer cuts. The new shape lies inside the old one, so its spacing to any
+# other shape only grows; the clearance is twice M3's end-of-line keep-out
+# (25 nm). A stack that keeps no cut clear stays whole, with its marker.
+set narrow_clearance 50
+set narrowed 0
 set kept_markers 0
 dict for {marker sboxes} $under {
+  lassign $marker type sources mx0 my0 mx1 my1
+  set left 0
   foreach sbox $sboxes {
-    if {![dict exists $remove $sbox]} {
-      incr kept_markers
-      puts "pdn_vias: marker left: [lindex $marker 0] ([lindex $marker 1])"
-      break
+    if {[dict exists $remove $sbox]} {
+      continue
     }
+    foreach other [dict get $stack_m3 [$sbox getViaXY]] {
+      set via [$other getBlockVia]
+      if {$via eq "NULL"} {
+        continue
+      }
+      set params [$via getViaParams]
+      set cuts [$params getNumCutCols]
+      set rows [$params getNumCutRows]
+      set pitch [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+      set half [expr {[$params getXCutSize] / 2 + max([$params getXTopEnclosure], [$params getXBottomEnclosure])}]
+      lassign [$other getViaXY] x y
+      set best {}
+      set run {}
+      for {set k 0} {$k < $cuts} {incr k} {
+        set cx [expr {$x + ($k - ($cuts - 1) / 2.0) * $pitch}]
+        if {$cx + $half + $narrow_clearance <= $mx0 || $cx - $half - $narrow_clearance >= $mx1} {
+          lappend run $cx
+          if {[llength $run] > [llength $best]} {
+            set best $run
+          }
+        } else {
+          set run {}
+        }
+      }
+      if {$rows != 1 || [llength $best] == 0 || [llength $best] == $cuts} {
+        incr left
+        continue
+      }
+      set name [format "%s_cuts%d" [$via getName] [llength $best]]
+      set narrow [$block findVia $name]
+      if {$narrow eq "NULL"} {
+        set narrow [odb::dbVia_create $block $name]
+        $params setNumCutCols [llength $best]
+        $narrow setViaParams $params
+      }
+      set nx [expr {round(([lindex $best 0] + [lindex $best end]) / 2.0)}]
+      set swire [$other getSWire]
+      set shape [$other getWireShapeType]
+      odb::dbSBox_destroy $other
+      odb::dbSBox_create $swire $narrow $nx $y $shape
+      puts "pdn_vias: $name at [expr {$nx / 1000.0}] [expr {$y / 1000.0}] in place of [$via getName], clear of $type ($sources)"
+      incr narrowed
+    }
+  }
+  if {$left} {
+    incr kept_markers
+    puts "pdn_vias: marker left: $type ($sources)"
   }
 }
 
@@ -200,7 +258,7 @@ foreach sbox [dict keys $remove] {
 dict for {kind count} $kinds {
   puts "pdn_vias: $count of them $kind"
 }
-puts "pdn_vias: removed [dict size $remove] grid vias, kept $kept in [dict size $kept_stacks] stacks with $kept_markers markers; $unmatched markers had none"
+puts "pdn_vias: removed [dict size $remove] grid vias, kept $kept in [dict size $kept_stacks] stacks ($narrowed narrowed) with $kept_markers markers left; $unmatched markers had none"
 write_db $build/5_vias.odb
 set summary [open $reports/5_vias.summary w]
 puts $summary "router_markers $total"
@@ -209,5 +267,6 @@ puts $summary "vias_removed [dict size $remove]"
 puts $summary "markers_without_via $unmatched"
 puts $summary "stacks_kept [dict size $kept_stacks]"
 puts $summary "vias_kept $kept"
+puts $summary "vias_narrowed $narrowed"
 puts $summary "markers_left $kept_markers"
 close $summary
