@@ -20,7 +20,7 @@ DCG_TILE_GDS ?= $(TOP_ROOT)/build/tile/6_final.gds
 top-cts: top-place
 	@mkdir -p $(TOP_BUILD)/logs
 	$(call top_run_stage,$(TOP_BUILD)/4_cts.odb,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log $(TOP_ROOT)/flow/top/cts.tcl,\
-	  $(TOP_LATE_COMMON) $(TOP_BUILD)/3_place.odb.inputs $(TOP_ROOT)/flow/top/cts.tcl)
+	  $(TOP_LATE_COMMON) $(TOP_BUILD)/3_place.odb.inputs $(TOP_ROOT)/flow/top/cts.tcl $(TOP_ROOT)/flow/top/leaf_cluster.tcl)
 
 # The detailed routes stop on any marker. With TOP_ROUTE_ACCEPT_MARKERS = 1 (a
 # first pass to GDS under make signoff), a route that wrote its database with

@@ -29,6 +29,14 @@ set_wire_rc -clock -layer M6
 set buffers [lmap drive {4 6f 8 12 16f} {string cat BUFx $drive _ASAP7_75t_L}]
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets
+
+# Regroup the code bank's leaves along its strip, and move register sinks that
+# the builder left on a trunk far from its driver (flow/top/leaf_cluster.tcl:
+# in the second pass two such leaves and one such sink gave clock-pin slews of
+# up to 150 ps at TT, against 60)
+source [file join [file dirname [info script]] leaf_cluster.tcl]
+set leaf_spans [leaf_cluster *bank_clk]
+set strays [leaf_cluster_strays]
 source [file join [file dirname [info script]] legalize.tcl]
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 
@@ -52,6 +60,10 @@ write_db $build/4_cts.odb
 
 # Report and summarize
 set figures [report_top_timing 4_cts $reports]
+dict set clock bank_leaf_span_before_um [lindex $leaf_spans 0]
+dict set clock bank_leaf_span_after_um [lindex $leaf_spans 1]
+dict set clock stray_sinks_moved [lindex $strays 0]
+dict set clock stray_sinks_left [lindex $strays 1]
 write_summary $reports/4_cts.summary [dict merge $figures $clock]
 
 # Run checks
