@@ -21,7 +21,7 @@ top-place-2,2026-12-20,top,place,-60.6,-4383.3,11.8,0,,7282,50914,TAPS 5; scan_e
 top-place-taps5c,2026-12-20,top,place,-50.8,-996.2,11.8,0,,7373,51626,clean rebuild of the flow as it stands; same as top-place-taps5b; reset-qualified increment enable of the reduction
 top-place-hubreset,2026-12-20,top,place,-52.5,-1059.2,11.9,0,,7349,51488,reset synchronizers in the hub and routed tile views; worst paths now start at cfg_step through the STEP decode to the 1040 increment registers with x1 and x2 drivers (no timing repair at placement)
 top-cts-1,2026-12-20,top,cts,1.3,0.0,8.4,,,,,tree balanced to the tiles' views (top registers 402-495 ps and tile pins 217-239 ps plus 197 ps inside at SS); before repair -111.2 ps setup and -93.0 ps hold
-top-route-1,2026-12-21,top,global route,-14.0,-203.5,-43.1,0,,,,after repair at global route (96 slew and 1088 hold buffers); detailed routing left 28577 violations after its first pass, 7409 after its second and 47 from the sixth (signal to supply on M3 in the hub), then ran out of memory at 44 GB with nothing written
+top-route-1,2026-12-21,top,global route,-14.0,-203.5,-43.1,0,,,,"after repair at global route (96 slew and 1088 hold buffers); detailed routing left 28577 violations after its first pass, 7409 after its second and 47 from the sixth (signal to supply on M3 in the hub), then ran out of memory at 44 GB with nothing written"
 clean-tile-1,2026-12-21,tile,final,136.0,0.0,6.6,0,,2212.4,15123,tile rebuilt from a clean checkout by make tile-final at 8 threads; same figures and identical views as tile-route-1
 clean-top-place-1,2026-12-21,top,place,-52.5,-1059.2,11.9,0,,7349,51488,top placed from the same clean checkout on its own tile views; same figures as top-place-hubreset
 idle-power-tile-1,2026-12-21,tile,power,,,,,,,,metrics-idle-power at tile level on tile-route-1: full window 9.7769 mW and idle 0.1883 mW at TT; ratio 1.93%
@@ -31,7 +31,7 @@ tile-route-58,2026-12-21,tile,final,152.4,0.0,6.5,0,0,2213.2,15177,core sized fr
 top-route-3,2026-12-21,top,route,,,,0,0,,,detailed route of top-route-2's saved global route: 21932 4394 3589 329 53 26 25 25 0 markers by pass; 3 h 19 min on 8 threads; peak 42.95 GB
 top-final-1,2026-12-21,top,final,-44.5,-409.8,-4.8,0,0,7865.4,56195,extracted routed top with the tiles' views; every setup miss from cfg_step[1] through the STEP decode (56 ps of skew between the port-register branch and the hub's gated branch); GDS with the tile merged
 idle-power-top-1,2026-12-21,top,power,,,,,,,,metrics-idle-power at top level on top-final-1: full window 202.27 mW and idle 5.995 mW at TT; ratio 2.96%
-top-signoff-1,2026-12-21,top,signoff,-44.5,-409.8,-4.8,0,0,7865.4,48857,SIGNOFF FAIL: 25 passed; failed ir (VSS 4.33%), slack, clocks (port skew 58.8 ps, pclk leaf slew 197.6 ps), electrical (112 slews at SS, scan_out[8] unbuffered); drc passed on 251 of 1254 windows; power 148.1 mW
+top-signoff-1,2026-12-21,top,signoff,-44.5,-409.8,-4.8,0,0,7865.4,48857,"SIGNOFF FAIL: 25 passed; failed ir (VSS 4.33%), slack, clocks (port skew 58.8 ps, pclk leaf slew 197.6 ps), electrical (112 slews at SS, scan_out[8] unbuffered); drc passed on 251 of 1254 windows; power 148.1 mW"
 tile-signoff-3,2026-12-21,tile,signoff,152.4,0.0,6.5,0,0,2213.2,14772,SIGNOFF PASS with 26 groups on the 58.4% core; IR 0.24% VDD and 0.26% VSS; power 7.10 mW; record updated
 tile-final-2,2026-12-21,tile,final,152.4,0.0,6.5,0,0,2213.2,15177,make tile-final at 8 threads in this checkout on a new machine (commit 195b1de) in 31 min; same figures as tile-route-58; 58.4% utilization; views for top pass 2
 tile-signoff-4,2026-12-21,tile,signoff,152.4,0.0,6.5,0,0,2213.2,14772,SIGNOFF FAIL on tile-final-2: 26 passed; gatesim 0 of 18 (the regressor-valid assertion of 7b8e40f fails at the first edge from random starts before reset has acted); fixed in 3f4f8c5
@@ -41,3 +41,10 @@ top-cts-2,2026-12-21,top,cts,7.6,0.0,8.8,,,,,leaf clusters at most 20 um; before
 top-grt-2,2026-12-21,top,global route,12.5,0.0,-21.4,0,,,,before repair; repair_design 464 buffers; hold repair on global-route parasitics found 6091 endpoints and inserted about one delay cell a second (router's overflow count over the whole die after each); stopped after 80 minutes with nothing written
 top-grt-3,2026-12-21,top,global route,22.2,0.0,3.5,0,,,,hold repair on the global route's SPEF read back over placement estimates: 8032 delay cells for 6130 endpoints in minutes; 464 slew and cap buffers; 34 min at 8 threads
 top-route-4,2026-12-21,top,route,,,,0,34,,,detailed route of top-grt-3 at 14 threads in 98 min: 23368 4883 4297 394 76 41 38 36 34 markers by pass; all 34 on M3 against a supply; grid-via stage removed 61 vias; peak 29.6 GB; not yet extracted or signed off
+top-final-2,2026-12-21,top,final,13.4,0.0,9.8,,,8520.7,64729,make -o top-route top-final on top-route-4 in this checkout: timing met on the extraction; stopped on the supply check: the grid-via stage had taken the only via stack off two VSS rails in the strip at the right edge (76 instances without VSS)
+top-final-3,2026-12-21,top,final,13.4,0.0,9.8,,2,8520.7,64729,grid-via stage keeps the last whole stack of a rail segment (276e52b): 2 stacks kept with their 2 M3 spacing markers; every check of the final stage passes; 11.4% SLVT
+top-signoff-2,2026-12-21,top,signoff,13.4,0.0,9.8,,,8520.7,64729,signoff run without drc on top-final-3 (-j 6): SIGNOFF FAIL; 25 passed (slack ir gatesim lvs power 146.9 mW mutants among them); fails routing (5 M3 spacing markers against grid stacks); clocks (clock-pin slew 150.45 ps at TT against 60; 24 pins on two leaves of the code bank's gated clock); electrical (44 data pins over 320 ps at SS; worst 379.6 ps)
+top-final-4,2026-12-21,top,final,13.4,0.0,9.8,,2,8520.7,64729,grid-via stage takes out both M3 vias of a stack that it breaks (4f3653a): 62 vias removed; 2 stacks kept; same timing and cells
+top-signoff-3,2026-12-21,top,signoff,,,,,2,,,signoff run --only routing and lvs on top-final-4: lvs passes; routing fails on 2 M3 spacing markers; both at the 2 grid stacks that the grid-via stage kept
+top-final-5,2026-12-21,top,final,13.4,0.0,9.8,,0,8520.7,64729,grid-via stage narrows the kept stacks' M3 vias to the cuts 50 nm clear of their markers (f813577): 5 and 3 cuts; no router marker left; supply check passes
+top-cts-3,2026-12-21,top,cts,7.6,0.0,9.2,,,,,scratch run of cts.tcl with leaf_cluster.tcl (803b515) on top-place-3 at 4 threads: widest code-bank leaf 211.2 to 42.0 um; 1 stranded register moved to a leaf and 1 left (61 um); code-bank clock pins over 60 ps at SS 16 to 0; not the flow's thread count

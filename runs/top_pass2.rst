@@ -237,7 +237,174 @@ The first pass's route (``top-route-3``, 8 threads) counted 21,932, 4,394,
 3,589, 329, 53, 26, 25, 25 and then 0 in a ninth pass of 28 minutes.
 Every marker left here is a signal against a grid via stack on M3, as the
 route stage accepts, and the grid-via stage took out the 61 vias under them.
-Whether the routed top is clean is for the final stage's check and the
-sign-off run's drc, which did not run in this session: the extraction, GDS
-and sign-off run of the second pass are still to be done, from
-``build/top/5_vias.odb``.
+Whether the routed top is clean was left to the final stage's check and the
+sign-off run (next sections).
+
+Final database
+--------------
+
+``make -o top-route top-final`` (run ``top-final-2``) extracted the grid-via
+stage's database and stopped on the supply check:
+
+.. code-block:: text
+
+   6_final: setup WNS 13.4 ps, TNS 0.0 ps (SS); hold WNS 9.8 ps, TNS 0.0 ps (FF)
+   [WARNING PSM-0038] Unconnected shape on net VSS at (305.100um, 174.411um) - (314.928um, 174.429um), layer: M1.
+   check: supply pins and grids, 1 problems
+
+Two VSS rails in the strip at the top's right edge (x 305.1 to 314.9 um,
+y 174.42 and 187.38 um) lie under a single M7 strap and so have one via stack
+each, and the grid-via stage had taken both out; 76 instances on them (cells,
+fillers and taps) had no VSS.
+The first pass's 48 markers had not fallen on such a rail.
+The stage now keeps a stack that is the last whole one on its rail segment,
+with its marker (``276e52b``), and the final stage then passed its checks
+(``top-final-3``).
+
+The sign-off run below then showed that three other stacks still broke the
+M3 spacing rule: the stage had taken out the M3-M4 via, whose M3 shape is
+the larger (496 by 34 nm), and left the M2-M3 via, whose shape (486 by 28 nm)
+the marker did not touch but which still stood within spacing of the signal
+and no longer fed anything.
+The stage now takes out both M3 vias of a stack that it breaks
+(``4f3653a``): 62 vias removed, 2 stacks kept (``top-final-4``, the same
+timing and cells).
+
+.. code-block:: text
+
+   pdn_vias: kept the VSS stack at 306.18 187.38, the last on its rail
+   pdn_vias: kept the VSS stack at 306.18 174.42, the last on its rail
+   pdn_vias: marker left: Metal Spacing (net:VSS net:net13906)
+   pdn_vias: marker left: Metal Spacing (net:VSS net:net13912)
+   pdn_vias: removed 62 grid vias, kept 4 in 2 stacks with 2 markers; 0 markers had none
+   6_final: setup WNS 13.4 ps, TNS 0.0 ps (SS); hold WNS 9.8 ps, TNS 0.0 ps (FF)
+   6_final: slow clk arrival at top sinks 349.1 to 459.6 ps over 7278
+   6_final: slow clk arrival at tiles sinks 205.1 to 234.6 ps over 16
+   final: 64729 cells of the top's own, 8520.7 um2, 11.4% SLVT
+   check: supply pins and grids, 0 problems
+
+Both kept stacks then still carried their markers (the routing check below
+found exactly these two).
+The stage now also narrows a kept stack's two M3 vias to the longest run of
+their own cuts that stays 50 nm clear of the marker, twice M3's end-of-line
+keep-out; the narrow via's shape lies inside the old one, so no spacing to
+any other shape shrinks (``f813577``, ``top-final-5``):
+
+.. code-block:: text
+
+   pdn_vias: VIA34_1_7_78_78_cuts5 at 306.102 174.42 in place of VIA34_1_7_78_78, clear of Metal Spacing (net:VSS net:net13906)
+   pdn_vias: VIA23_1_7_78_78_cuts5 at 306.102 174.42 in place of VIA23_1_7_78_78, clear of Metal Spacing (net:VSS net:net13906)
+   pdn_vias: VIA34_1_7_78_78_cuts3 at 306.024 187.38 in place of VIA34_1_7_78_78, clear of Metal Spacing (net:VSS net:net13912)
+   pdn_vias: VIA23_1_7_78_78_cuts3 at 306.024 187.38 in place of VIA23_1_7_78_78, clear of Metal Spacing (net:VSS net:net13912)
+   pdn_vias: removed 62 grid vias, kept 4 in 2 stacks (4 narrowed) with 0 markers left; 0 markers had none
+   check: supply pins and grids, 0 problems
+
+Timing, cells and the extraction are the same in ``top-final-2`` to
+``top-final-5``: the stage changes only grid vias.
+Setup came out 8.8 ps worse than at global route (+22.2 ps) and hold 6.3 ps
+better (+3.5 ps), so the post-route ECO was not needed for timing.
+The cell count is 64,729: the 52,756 of placement, the tree, 464 slew and
+capacitance buffers and 8,032 hold delay cells.
+The picture is ``runs/images/dcg_top_routed_pass2.png``.
+
+Sign-off run without drc
+------------------------
+
+``signoff run signoff/dcg.toml -j 6 --only`` every group but drc and record,
+on ``top-final-3`` (run ``top-signoff-2``, version 1.6d, 31 minutes beside
+the other runs of this section), with the tile counted by its views and by
+its own run ``tile-signoff-5``:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 397 s
+           fail slew/func/SS: 44 pins over; worst u_reduction/place11028/A 0.3796 ns (at most 0.32), u_reduction/place11518/A 0.3731 ns (at most 0.32)
+           fail slew/func/TT: 3 pins over; worst u_clk_end/_3091_/A2 0.3246 ns (at most 0.32), u_clk_end/_3346_/A3 0.3228 ns (at most 0.32)
+           fail slew/func/FF: 2 pins over; worst u_clk_end/_3091_/A2 0.3235 ns (at most 0.32), u_clk_end/_3346_/A3 0.3217 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed, 401 s
+   FAIL  clocks       14 of 16 items passed, 1088 s
+           fail slew/func/TT: 150.45 ps (at most 60), u_code_bank/code[830]$_SDFF_PN0_/CLK; 24 of 7362 pins over
+   PASS  gatesim      18 of 18 items passed, 1158 s
+   PASS  ir           2 of 2 items passed, 1232 s
+   FAIL  routing      5 of 6 items passed, 1615 s
+           fail rules/Metal_Spacing/M3: 5 in .../routing/violations.txt: VSS and net13764 at 155.133 135.517 um, VSS and net13792 at 122.481 136.102 um, VSS and net13877 at 198.081 177.142 um and 2 more
+   PASS  mutants      2 of 2 items passed, 1852 s
+   figures: ... synth_cells=50770 die_area_um2=1.1331e+05 cell_area_um2=8520.7 wire_length_um=1.1054e+06
+            power_mw=146.9 period_ns=1 setup_slack_ns=0.013447 hold_slack_ns=0.009837
+   SIGNOFF FAIL dcg (not signed off): 25 passed; failed: routing, clocks, electrical;
+            not applicable: frozen, antenna, rebuilt, faults; not run: drc, record
+
+Every miss of ``top-signoff-1`` but the data slews is gone: slack passes at
+every mode and corner (setup +13.4 ps at SS, hold +9.8 ps at FF), the
+port-register skew is 46.2 ps at SS against 50, the drop passes (the
+channel rows' stacks), ``scan_out[8]`` is buffered.
+What is left:
+
+- **routing**: five M3 spacing markers against grid stacks. Three were the
+  M2-M3 vias that the grid-via stage had left under a removed M3-M4 via, and
+  two the stacks that it kept (``top-final-2`` above); both are mended in
+  that stage. ``signoff run ... --only routing,lvs`` on ``top-final-4``
+  (``top-signoff-3``) found only the two kept stacks' markers, and lvs passed.
+- **clocks**: 24 clock pins over 60 ps at TT, 150.45 ps the worst. They sit
+  on two leaves of the code bank's gated clock and on one register
+  (``u_code_bank/active``) that the register tree left on a trunk net
+  whose driver stands 138 um away in the hub. The code bank's 840 registers
+  fill the strip at the right edge, about 8 um wide and 300 um tall, and the
+  builder's sink clustering, with its 20 um limit, still made leaves of 30
+  sinks spanning up to 211 um there (``clknet_leaf_19``: 30 sinks from
+  y = 89 to 296 um). Trials on this pass's placement, in scratch sessions:
+  groups of 16 left leaves of up to 118 um, the builder's own sizing 126 um.
+  ``flow/top/leaf_cluster.tcl`` (``803b515``, for the next pass) deals the
+  bank's sinks out again in runs along the strip to the same leaf buffers
+  and moves each buffer to its run, and moves a stranded register to the
+  leaf below its trunk: widest leaf 211 to 42 um, code-bank clock pins over
+  60 ps at SS (placement parasitics) 16 to 0, and the tree stage's figures
+  unchanged (setup +7.6 ps, hold +9.2 ps; scratch run of ``cts.tcl`` at
+  4 threads, ``top-cts-3``). With a 40 um bound the step stopped on its
+  42 um leaf, so its bound is 50.
+- **electrical**: 44 data pins over 320 ps at SS (379.6 ps the worst), on 19
+  nets. Eleven are a reduction entry register's ``QN`` (SDFHx1) driving its
+  functional buffer and the next register's scan input 70 to 155 um away;
+  the others are buffers, one register and one inverter on nets of 58 to
+  199 um (two of them the ``clk`` end's fan-outs of 28 and 36), and the two
+  ``reg_mix`` nets. Repair at global route kept 20%
+  slew margin and still left them, since detailed routing lengthened these
+  nets. They need repair on the extracted route (the ECO stage, with
+  ``repair_design``) or shorter scan hops; a detailed route's worth of time
+  either way, so this pass leaves them open.
+
+Project checks on the second pass
+---------------------------------
+
+On ``top-final-3`` (the checks read the final databases, which
+``top-final-4`` and ``top-final-5`` change only in grid vias):
+
+.. code-block:: text
+
+   scan_shift: top: PASS 9 chains, 41885 flops, 47907 bits compared, in 228 s
+   slvt: tile              15177    3210  21.2%    32%  met
+   slvt: top's own         64729    7390  11.4%    32%  met
+   slvt: flat (16 tiles)  307561   58750  19.1%    32%  met
+   flat_timing: mode   corner   setup WNS     setup TNS    hold WNS      hold TNS  (ps)
+   flat_timing: func   SS            12.9           0.0        14.9           0.0
+   flat_timing: func   TT           146.3           0.0        15.0           0.0
+   flat_timing: func   FF           221.4           0.0         0.5           0.0
+   flat_timing: shift  SS           438.6           0.0        14.9           0.0
+   flat_timing: shift  TT           573.5           0.0        15.0           0.0
+   flat_timing: shift  FF           645.9           0.0         0.5           0.0
+   clock: flat   SS      top_port_registers/tile_port_registers skew 66.6 ps at most, tile mean -7.7 ps from the top's
+   power_report: full window: total 200.6212 mW, internal 125.0341 mW, switching 74.6340 mW, leakage 0.9531 mW
+   power_report: idle window: total 5.6575 mW, internal 3.1905 mW, switching 1.0162 mW, leakage 1.4508 mW
+   power_report: FIGURE idle_power_ratio_pct 2.82 (top level, limit 15%, MET)
+
+Flat timing across the hierarchy is met in both modes at every corner:
+setup +12.9 ps at SS and hold +0.5 ps at FF, the worst hold paths from the
+tiles' regressor registers into the reduction's input registers
+(``g_phase[5].u_tile/u_regressor.regr_pos[6]`` to
+``u_reduction/g_entry[6].entry_pos[5]``); the first pass read -45.0 ps and
+-13.0 ps.
+The 25 ps hold margin at global route is what holds the tile-to-hub paths
+here, 9.3 ps less than the views read.
+The idle power (``metrics-idle-power``) was read on the final database as
+``top-final-4`` left it; the netlist and extraction are those of
+``top-final-3``.

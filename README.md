@@ -12,23 +12,18 @@ phase.
 
 **The design is not signed off.** The tile is routed at 58.4% of its core and
 passes sign-off (SIGNOFF PASS, run tile-signoff-5, runs/tile_signoff.rst).
-The top is routed with no marker and taken to GDS with the tile merged (runs
-top-route-3 and top-final-1), and its whole sign-off run (top-signoff-1,
-runs/top_signoff.rst) passes 25 groups, drc, lvs, routing and gate
-simulation among them, and fails slack (setup -44.5 ps from the
-STEP register, hold -4.8 ps), electrical (data slew, an unbuffered
-`scan_out[8]`), clocks (port-register skew, `pclk` leaf slew) and ir (VSS
-4.33% against 2.5% in a channel row under the tiles' grid halo). Each of
-these needs another pass of the top's route, which takes 3 h 19 min and
-43 GB. A second pass with the fixes for all of them (runs/top_pass2.rst)
-has reached global route with no overflow, setup +22.2 ps at SS and hold
-+3.5 ps at FF (run top-grt-3), and is routed in detail with its last 34
-markers on grid via stacks, whose vias the grid-via stage took out (run
-top-route-4); its extraction, GDS and sign-off run are still to come. signoff/pending lists every open item with its figure and
-cause.
-`make signoff` has rebuilt the tile and the top's placement from a clean
-checkout with the same figures, and the rest of its stages ran one by one
-(runs/make_signoff.rst); it has not run end to end in one go.
+The top's second pass (runs/top_pass2.rst) is routed, extracted and at GDS
+with the tile merged (runs top-route-4 to top-final-5): setup +13.4 ps at SS
+and hold +9.8 ps at FF by the tiles' views, +12.9 ps and +0.5 ps flat across
+the hierarchy. Its sign-off run without drc (top-signoff-2) passes slack,
+ir, gate simulation, lvs and the port-register skew, and fails clocks (24
+clock pins of the code bank's gated clock over the 60 ps slew limit at TT,
+150.45 ps the worst), electrical (44 data pins over 320 ps at SS, 379.6 ps
+the worst) and routing (five M3 markers at grid via stacks, since mended in
+the grid-via stage). The first pass's sign-off run (top-signoff-1,
+runs/top_signoff.rst) had failed slack, electrical, clocks and ir.
+signoff/pending lists every open item with its figure and cause.
+`make signoff` has not yet run end to end in one go (runs/make_signoff.rst).
 
 The RTL is frozen at commit 25ec1fe. A later RTL change needs a reason from a
 report, a review or a failing test. Three have been made since, each with its
@@ -39,39 +34,39 @@ starts that assertion only after the reset has acted (the tile's gate
 simulation in tile-signoff-4). Synthesis removes the assertion, so the top's
 netlist is the one of 10417f2.
 
-![Routed tile, 93.9 x 48.1 um](runs/images/dcg_tile_routed.png)
+![Routed tile, 89.4 x 45.9 um, run tile-final-2](runs/images/dcg_tile_routed.png)
 
-![Routed top, 329.3 x 371.5 um, run top-final-1](runs/images/dcg_top_routed.png)
+![Routed top, second pass, 316.0 x 358.6 um, run top-final-5](runs/images/dcg_top_routed_pass2.png)
 
 ## Targets and results
 
 Every figure names the run that made it; runs/runs.csv holds every run and
 runs/*.rst the records. Only the tile is signed off. Its figures come from
 tile-final-2 and tile-signoff-5 (commit 3f4f8c5's RTL, `TAPS = 5`). The top's
-routed figures are from its first pass (top-route-3, top-final-1,
-top-signoff-1), built from the frozen RTL of 25ec1fe by the flow as committed
-at 37d172a; the second pass's (top-place-3 to top-grt-3) come from the RTL of
-7b8e40f, whose netlist equals that of 3f4f8c5 but for source-line attributes,
-and the flow of ebc36a0.
+figures come from its second pass (top-place-3 to top-final-5, sign-off run
+top-signoff-2 without drc), built from the RTL of 7b8e40f, whose netlist
+equals that of 3f4f8c5 but for source-line attributes, by the flow of
+ebc36a0 with the grid-via stage of f813577; the first pass's figures
+(top-final-1, top-signoff-1) are in runs/top_signoff.rst.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 16 samples a cycle | 16.000 | bench `workload` (signoff `bench`) |
 | Latency, sample to code | at most 13 cycles | 8 | bench `workload` |
 | Compute clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps | routed and extracted: setup +152.4 ps at SS, hold +6.5 ps at FF, skew 24.0 ps at SS | tile-final-2, tile-signoff-5 (SIGNOFF PASS) |
-| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | first pass, routed and extracted: setup -44.5 ps at SS (14 endpoints, all from the STEP register), hold -4.8 ps at FF (5 endpoints); flat across the hierarchy -45.0 ps and -13.0 ps. Second pass at global route: setup +22.2 ps, hold +3.5 ps | top-signoff-1, metrics-flat-timing on top-final-1; top-grt-3 |
-| Hold at SS and FF, 8 ps | no negative slack | tile +6.5 ps at FF; top -4.8 ps at FF by the tiles' views, -13.0 ps flat (first pass); +3.5 ps at global route (second pass) | tile-signoff-5, top-signoff-1, metrics-flat-timing, top-grt-3 |
+| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | second pass, routed and extracted: setup +13.4 ps at SS by the tiles' views (sign-off's slack passes at every mode and corner); flat across the hierarchy +12.9 ps. First pass -44.5 ps | top-final-5, top-signoff-2, metrics-flat-timing on top-final-3; top-signoff-1 |
+| Hold at SS and FF, 8 ps | no negative slack | tile +6.5 ps at FF; top +9.8 ps at FF by the tiles' views, +0.5 ps flat (second pass; the first read -4.8 and -13.0 ps) | tile-signoff-5, top-signoff-2, metrics-flat-timing on top-final-3 |
 | Tile size | about 24,000 cells (ceiling 48,000) | 14,831 cells at synthesis, `TAPS = 5` | tile-synth-taps5 |
-| Top's own size | about 17,000 cells (ceiling 34,000) | 44,457 cells at synthesis without buffers and ties (48,857 with them), 56,195 in the final top, at `TAPS = 5` with ABC's adders; over the estimate and the ceiling, within sign-off's size bar of 1.5 times | top-synth-taps5, top-final-1 |
+| Top's own size | about 17,000 cells (ceiling 34,000) | 44,457 cells at synthesis without buffers and ties (50,770 with them), 64,729 in the second pass's final top with 8,032 hold delay cells, at `TAPS = 5` with ABC's adders; over the estimate and the ceiling, within sign-off's size bar of 1.5 times | top-synth-taps5, top-final-5, top-signoff-2 |
 | Tile utilization | 58% routed | 58.4% routed (core sized from the measured 4.3% growth) | tile-route-58, tile-final-2 |
-| Top outline | roughly square, channels at most 12 um | 329.3 x 371.5 um, channels and strips 11.84 to 11.95 um | check-top-floorplan |
+| Top outline | roughly square, channels at most 12 um | 316.0 x 358.6 um (aspect 0.88), channels and strips 11.84 to 11.95 um | check-top-floorplan on top-place-3 |
 | Routing layers | tile M1 to M5, top M2 to M7, M8 and M9 power | held by the flow and checked | check-tile-floorplan, check-top-floorplan |
-| Global-route overflow and route markers | none | tile 0 and 0; top 0 overflow, 0 markers after the ninth detailed pass (first pass); second pass 0 overflow | tile-final-2, top-route-3, top-grt-3 |
-| SLVT share | at most 32% of cells | tile 21.1%; top's own 15.4%; flat 20.1%, on the final databases | metrics-slvt on top-final-1 |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.24% VDD, 0.26% VSS; top VDD 2.41%, VSS 4.33% (missed in the first pass: a channel row under the tiles' grid halo; the second pass's grid gives those rows via stacks and is not yet measured) | tile-signoff-5, top-signoff-1 |
-| Idle power | at most 15% of full load | top 2.96% (202.27 mW full, 6.00 mW idle at TT, final netlist and extraction); tile alone 1.93% | metrics-idle-power on top-final-1 and tile-route-1 |
-| Bench, coverage, mutants, gate simulation | sign-off's bars | pass at both levels, gate simulation on both final netlists | `make ci`, tile-signoff-2, top-signoff-1 |
-| Scan shift | every chain shifts every bit | tile 2 chains of 1,079 flops; top 9 chains, 41,877 flops; pass on both routed netlists | check-scan-shift on top-final-1 |
+| Global-route overflow and route markers | none | tile 0 and 0; top 0 overflow, 34 router markers on M3 against grid stacks after eight passes, whose vias the grid-via stage removes or narrows (second pass); sign-off's routing check found 2 after 4f3653a and is rerun on f813577 | tile-final-2, top-grt-3, top-route-4, top-signoff-3 |
+| SLVT share | at most 32% of cells | tile 21.2%; top's own 11.4%; flat 19.1%, on the final databases | metrics-slvt on top-final-3 |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.24% VDD, 0.26% VSS; top VDD 2.45% (at the right-edge strip, 0.05 points under the bar), VSS 2.02% in the second pass (the first read VSS 4.33% in a channel row under the tiles' grid halo) | tile-signoff-5, top-signoff-2 |
+| Idle power | at most 15% of full load | top 2.82% (200.62 mW full, 5.66 mW idle at TT, final netlist and extraction); tile alone 1.93% | metrics-idle-power on top-final-4, tile-route-1 |
+| Bench, coverage, mutants, gate simulation | sign-off's bars | pass at both levels, gate simulation on both final netlists | `make ci`, tile-signoff-5, top-signoff-2 |
+| Scan shift | every chain shifts every bit | tile 2 chains of 1,079 flops; top 9 chains, 41,885 flops; pass on both routed netlists | check-scan-shift on top-final-3 |
 | Reset, four-state | no control output unknown after reset | pass (`code_valid`, `code`, `pready`, `pslverr`, `scan_out`) | check-reset-x, in CI |
 | Coverage | at least 90% of lines and branches | 100% of lines and branches at both levels | `make ci` (signoff `coverage`) |
 
