@@ -53,6 +53,14 @@ ci: lint signoff-function check-reset-x check-reset-x-faults tile-place check-ti
 # target fails at the end if any step did or any figure misses its limit. A
 # top route with markers is kept, so that sign-off's drc reports them
 # (TOP_ROUTE_ACCEPT_MARKERS, mk/top_route.mk).
+# The whole pass takes about six hours, so the runs that can overlap do: the
+# tile's sign-off run beside the top's first stages (at 4 threads it took
+# 16 minutes, run tile-signoff-6, and so ends during the top's placement,
+# an hour before the top's detailed route, which peaks near 30 GB and was
+# killed once for memory with other runs beside it), and the project's checks
+# beside the top's sign-off run. The top's run needs the tile's report, so it
+# starts after both. The checks take the vectors written at the start
+# (-o vectors), so that none rewrites them while a sign-off bench reads them.
 SIGNOFF_SCRIPTS = check-scan-shift check-reset-x metrics-flat-timing metrics-clock metrics-slvt \
   metrics-utilization metrics-idle-power
 
@@ -60,15 +68,21 @@ signoff:
 	@mkdir -p build/signoff
 	$(MAKE) --no-print-directory vectors
 	$(MAKE) --no-print-directory tile-final
-	$(MAKE) --no-print-directory top-final TOP_ROUTE_ACCEPT_MARKERS=1
-	@failed=""; \
-	signoff run signoff/dcg_tile.toml -j 8 2>&1 | tee build/signoff/dcg_tile.log; \
-	  test $${PIPESTATUS[0]} -eq 0 || failed="$$failed dcg_tile"; \
-	signoff run signoff/dcg.toml -j 8 2>&1 | tee build/signoff/dcg.log; \
-	  test $${PIPESTATUS[0]} -eq 0 || failed="$$failed dcg"; \
+	@failed=""; rm -f build/signoff/dcg_tile.status build/signoff/dcg.status; \
+	{ signoff run signoff/dcg_tile.toml -j 4 > build/signoff/dcg_tile.log 2>&1; echo $$? > build/signoff/dcg_tile.status; } & \
+	tile_run=$$!; \
+	$(MAKE) --no-print-directory top-final TOP_ROUTE_ACCEPT_MARKERS=1 || failed="$$failed top-final"; \
+	wait $$tile_run; \
+	cat build/signoff/dcg_tile.log; \
+	test "$$(cat build/signoff/dcg_tile.status)" = 0 || failed="$$failed dcg_tile"; \
+	{ signoff run signoff/dcg.toml -j 8 > build/signoff/dcg.log 2>&1; echo $$? > build/signoff/dcg.status; } & \
+	top_run=$$!; \
 	for script in $(SIGNOFF_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$script METRICS_REQUIRE_MET=1 POWER_REQUIRE_MET=1 || failed="$$failed $$script"; \
+	  $(MAKE) --no-print-directory -o vectors $$script METRICS_REQUIRE_MET=1 POWER_REQUIRE_MET=1 || failed="$$failed $$script"; \
 	done; \
+	wait $$top_run; \
+	cat build/signoff/dcg.log; \
+	test "$$(cat build/signoff/dcg.status)" = 0 || failed="$$failed dcg"; \
 	grep -h '^SIGNOFF' build/signoff/dcg_tile.log build/signoff/dcg.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

@@ -62,3 +62,50 @@ held parasitics for hold repair).
 The route stage's first form took over 80 minutes in hold repair alone
 before it was stopped (``top-grt-2``, Second top pass).
 ``make signoff`` itself was not run end to end here either.
+
+A clean checkout on this machine, stopped in the top's route
+-------------------------------------------------------------
+
+A clean clone of ``4f7cfae``, with ``build/`` linked to a folder of its own,
+ran ``make signoff`` under ``/usr/bin/time`` while this checkout took the
+second top pass through its final stage and sign-off (runs/top_pass2.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Outcome
+   * - ``make vectors``, ``make tile-final``
+     - 23 minutes
+     - the tile's routed database byte for byte the one of ``tile-final-2``
+       (its GDS differs in the header's time stamp)
+   * - the top's synthesis and placement
+     - 35 minutes
+     - ``3_place.odb`` byte for byte the one of ``top-place-3``
+   * - the tree and global route
+     - 41 minutes
+     - the figures of ``top-grt-3``: setup +22.2 ps, hold +3.5 ps, no
+       overflow
+   * - detailed route, 14 threads
+     - killed after 45 minutes
+     - the first pass at 30% with 18,298 markers and 26.3 GB; the kernel
+       killed the router for memory (peak 29.5 GB), since this checkout ran
+       the final stage, a sign-off routing check, a trial of the tree stage
+       and two timing sessions beside it
+
+``make signoff`` stopped there with exit status 2 after 2 h 24 min.
+Three commits that change only the grid-via stage (``276e52b``,
+``4f3653a``, ``f813577``) were pulled into the clone by fast-forward before
+that stage, which had not run; no stage that ran read the file.
+The run was not resumed: the route, final stage, both sign-off runs and the
+checks would have ended about seven hours into a session of eight.
+
+Two things follow for the next attempt. The detailed route must have the
+machine's memory to itself. And the target now overlaps what can overlap:
+the tile's sign-off run goes beside the top's first stages at 4 threads
+(16 minutes in ``tile-signoff-6``, which ``make -n signoff`` started for
+real in this checkout, since make runs any recipe line that calls make), and
+the project's checks go beside the top's sign-off run, with the vectors of
+the start (``-o vectors``). With the stage times above, the whole pass
+should take about five and a half hours.

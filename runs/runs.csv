@@ -48,3 +48,6 @@ top-final-4,2026-12-21,top,final,13.4,0.0,9.8,,2,8520.7,64729,grid-via stage tak
 top-signoff-3,2026-12-21,top,signoff,,,,,2,,,signoff run --only routing and lvs on top-final-4: lvs passes; routing fails on 2 M3 spacing markers; both at the 2 grid stacks that the grid-via stage kept
 top-final-5,2026-12-21,top,final,13.4,0.0,9.8,,0,8520.7,64729,grid-via stage narrows the kept stacks' M3 vias to the cuts 50 nm clear of their markers (f813577): 5 and 3 cuts; no router marker left; supply check passes
 top-cts-3,2026-12-21,top,cts,7.6,0.0,9.2,,,,,scratch run of cts.tcl with leaf_cluster.tcl (803b515) on top-place-3 at 4 threads: widest code-bank leaf 211.2 to 42.0 um; 1 stranded register moved to a leaf and 1 left (61 um); code-bank clock pins over 60 ps at SS 16 to 0; not the flow's thread count
+tile-signoff-6,2026-12-21,tile,signoff,152.4,0.0,6.5,0,0,2213.2,14772,SIGNOFF PASS on tile-final-2: 27 passed; signoff run -j 4 in 16 minutes; started by make -n signoff in this checkout (make runs recipe lines that call make)
+make-signoff-1,2026-12-21,both,signoff,,,,,,,,clean clone of 4f7cfae: tile-final and the top to global route with the figures of tile-final-2 and top-grt-3; the top's detailed route killed for memory 45 minutes in (other runs beside it); exit 2 after 2 h 24 min; not resumed
+top-signoff-4,2026-12-21,top,signoff,,,,,0,,,signoff run --only routing and lvs on top-final-5: both pass (routing 6 of 6; lvs 7 of 7)

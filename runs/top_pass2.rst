@@ -344,7 +344,14 @@ What is left:
   M2-M3 vias that the grid-via stage had left under a removed M3-M4 via, and
   two the stacks that it kept (``top-final-2`` above); both are mended in
   that stage. ``signoff run ... --only routing,lvs`` on ``top-final-4``
-  (``top-signoff-3``) found only the two kept stacks' markers, and lvs passed.
+  (``top-signoff-3``) found only the two kept stacks' markers, and on
+  ``top-final-5``, with the kept stacks narrowed (``top-signoff-4``), both
+  groups pass:
+
+  .. code-block:: text
+
+     PASS  lvs          7 of 7 items passed, 574 s
+     PASS  routing      6 of 6 items passed, 1224 s
 - **clocks**: 24 clock pins over 60 ps at TT, 150.45 ps the worst. They sit
   on two leaves of the code bank's gated clock and on one register
   (``u_code_bank/active``) that the register tree left on a trunk net

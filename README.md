@@ -23,7 +23,9 @@ the worst) and routing (five M3 markers at grid via stacks, since mended in
 the grid-via stage). The first pass's sign-off run (top-signoff-1,
 runs/top_signoff.rst) had failed slack, electrical, clocks and ir.
 signoff/pending lists every open item with its figure and cause.
-`make signoff` has not yet run end to end in one go (runs/make_signoff.rst).
+`make signoff` has not yet run end to end in one go: a clean checkout
+reproduced the tile and the top to global route, and its detailed route was
+killed for memory with other runs beside it (runs/make_signoff.rst).
 
 The RTL is frozen at commit 25ec1fe. A later RTL change needs a reason from a
 report, a review or a failing test. Three have been made since, each with its
