@@ -378,6 +378,14 @@ the tile pins at 217 to 239 ps, which with the tile's own 197 ps lands
 inside the top's spread (run ``top-cts-1``).
 Clock wires are estimated on M6, since over the tiles only M6 and M7 are
 free to the top.
+Leaves span at most 20 um.
+The code bank's 840 registers fill the strip at the right edge, about 8 um
+wide and 300 um tall, where the builder's clustering still made leaves of
+up to 211 um; after the tree, the bank's sinks are dealt out again in runs
+along the strip to the same leaf buffers, each buffer moved to its run, and
+a register that the builder left on a trunk far from its driver moves to
+the leaf below that trunk (``flow/top/leaf_cluster.tcl``; widest leaf 42 um
+in ``top-cts-3``, a scratch run, not yet through a whole pass).
 
 Floorplan
 ---------

@@ -277,8 +277,12 @@ shifting form in tile 5 only: ``history``, ``freeze`` and ``reset_clk`` fail
 on the assertion and ``workload`` passes.
 The holding form and tile 0 were not run again.
 
-The sign-off tool's mutant check has not yet been run with the assertion and
-the ``history`` run in the bench.
+The sign-off tool's mutant check mutates the synthesized netlist, from which
+synthesis removes the assertion, so that check cannot see it.
+The second top pass's sign-off run (``top-signoff-2``) drew the mutant in
+tile 14 (survivor 98: ``'!rst_n || !adapt'`` stuck at 0 as the condition of
+``history_valid <= '0``) and it survived there, with the assertion and the
+``history`` run in the bench. It stays a survivor of that check.
 
 Vector files
 ------------
