@@ -51,3 +51,4 @@ top-cts-3,2026-12-21,top,cts,7.6,0.0,9.2,,,,,scratch run of cts.tcl with leaf_cl
 tile-signoff-6,2026-12-21,tile,signoff,152.4,0.0,6.5,0,0,2213.2,14772,SIGNOFF PASS on tile-final-2: 27 passed; signoff run -j 4 in 16 minutes; started by make -n signoff in this checkout (make runs recipe lines that call make)
 make-signoff-1,2026-12-21,both,signoff,,,,,,,,clean clone of 4f7cfae: tile-final and the top to global route with the figures of tile-final-2 and top-grt-3; the top's detailed route killed for memory 45 minutes in (other runs beside it); exit 2 after 2 h 24 min; not resumed
 top-signoff-4,2026-12-21,top,signoff,,,,,0,,,signoff run --only routing and lvs on top-final-5: both pass (routing 6 of 6; lvs 7 of 7)
+top-signoff-5,2026-12-21,top,signoff,,,,,0,,,signoff run --only drc -j 8 on top-final-5: passes (3 of 3 items) in 51 minutes; the deck ran on 231 of the die's 1152 windows; 217787 markers in 18 rules that stock blocks break too are not judged

@@ -376,9 +376,29 @@ What is left:
   199 um (two of them the ``clk`` end's fan-outs of 28 and 36), and the two
   ``reg_mix`` nets. Repair at global route kept 20%
   slew margin and still left them, since detailed routing lengthened these
-  nets. They need repair on the extracted route (the ECO stage, with
-  ``repair_design``) or shorter scan hops; a detailed route's worth of time
-  either way, so this pass leaves them open.
+  nets. A swap of the 19 drivers to SLVT, which needs no new wire, left 13
+  pins over at SS (336 ps the worst, the rest on drivers already SLVT or on
+  buffers' long output nets) with setup and hold unchanged to 0.1 ps (scratch
+  session on ``top-final-5``), so buffers are needed. They need repair on the
+  extracted route (the ECO stage, with ``repair_design``) or shorter scan
+  hops; a detailed route's worth of time either way, so this pass leaves
+  them open.
+
+drc ran on its own on ``top-final-5`` (``signoff run ... -j 8 --only drc``,
+run ``top-signoff-5``, 51 minutes) and passes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3066 s
+           note: the deck ran on 231 of the die's 1152 windows; --seed draws others
+           note: 217787 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The other 921 windows were not checked in this run.
+Taken together, ``top-signoff-2`` (every group but drc, on ``top-final-3``),
+``top-signoff-4`` (routing and lvs on ``top-final-5``) and ``top-signoff-5``
+(drc on ``top-final-5``) cover every group of the sign-off run on the second
+pass, with ``top-final-3`` and ``top-final-5`` differing only in grid vias;
+the open groups are clocks and electrical.
 
 Project checks on the second pass
 ---------------------------------

@@ -15,12 +15,13 @@ passes sign-off (SIGNOFF PASS, run tile-signoff-5, runs/tile_signoff.rst).
 The top's second pass (runs/top_pass2.rst) is routed, extracted and at GDS
 with the tile merged (runs top-route-4 to top-final-5): setup +13.4 ps at SS
 and hold +9.8 ps at FF by the tiles' views, +12.9 ps and +0.5 ps flat across
-the hierarchy. Its sign-off run without drc (top-signoff-2) passes slack,
-ir, gate simulation, lvs and the port-register skew, and fails clocks (24
-clock pins of the code bank's gated clock over the 60 ps slew limit at TT,
-150.45 ps the worst), electrical (44 data pins over 320 ps at SS, 379.6 ps
-the worst) and routing (five M3 markers at grid via stacks, since mended in
-the grid-via stage). The first pass's sign-off run (top-signoff-1,
+the hierarchy. Its sign-off, run by groups (top-signoff-2, -4 and -5), passes slack,
+ir, gate simulation, lvs, routing, drc (on the 231 windows that the deck
+drew) and the port-register skew, and fails clocks (24 clock pins of the
+code bank's gated clock over the 60 ps slew limit at TT, 150.45 ps the
+worst) and electrical (44 data pins over 320 ps at SS, 379.6 ps the worst);
+routing had failed on five M3 markers at grid via stacks until the grid-via
+stage was mended. The first pass's sign-off run (top-signoff-1,
 runs/top_signoff.rst) had failed slack, electrical, clocks and ir.
 signoff/pending lists every open item with its figure and cause.
 `make signoff` has not yet run end to end in one go: a clean checkout
