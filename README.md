@@ -64,7 +64,7 @@ ebc36a0 with the grid-via stage of f813577; the first pass's figures
 | Tile utilization | 58% routed | 58.4% routed (core sized from the measured 4.3% growth) | tile-route-58, tile-final-2 |
 | Top outline | roughly square, channels at most 12 um | 316.0 x 358.6 um (aspect 0.88), channels and strips 11.84 to 11.95 um | check-top-floorplan on top-place-3 |
 | Routing layers | tile M1 to M5, top M2 to M7, M8 and M9 power | held by the flow and checked | check-tile-floorplan, check-top-floorplan |
-| Global-route overflow and route markers | none | tile 0 and 0; top 0 overflow, 34 router markers on M3 against grid stacks after eight passes, whose vias the grid-via stage removes or narrows (second pass); sign-off's routing check found 2 after 4f3653a and is rerun on f813577 | tile-final-2, top-grt-3, top-route-4, top-signoff-3 |
+| Global-route overflow and route markers | none | tile 0 and 0; top 0 overflow, 34 router markers on M3 against grid stacks after eight passes, whose vias the grid-via stage removes or narrows (second pass); sign-off's routing check finds none after f813577, and drc passes | tile-final-2, top-grt-3, top-route-4, top-signoff-4, top-signoff-5 |
 | SLVT share | at most 32% of cells | tile 21.2%; top's own 11.4%; flat 19.1%, on the final databases | metrics-slvt on top-final-3 |
 | Static IR drop | 0.5% tile, 2.5% top | tile 0.24% VDD, 0.26% VSS; top VDD 2.45% (at the right-edge strip, 0.05 points under the bar), VSS 2.02% in the second pass (the first read VSS 4.33% in a channel row under the tiles' grid halo) | tile-signoff-5, top-signoff-2 |
 | Idle power | at most 15% of full load | top 2.82% (200.62 mW full, 5.66 mW idle at TT, final netlist and extraction); tile alone 1.93% | metrics-idle-power on top-final-4, tile-route-1 |
