@@ -385,7 +385,8 @@ up to 211 um; after the tree, the bank's sinks are dealt out again in runs
 along the strip to the same leaf buffers, each buffer moved to its run, and
 a register that the builder left on a trunk far from its driver moves to
 the leaf below that trunk (``flow/top/leaf_cluster.tcl``; widest leaf 42 um
-in ``top-cts-3``, a scratch run, not yet through a whole pass).
+in ``top-cts-4``, and +10.8 ps setup and +10.0 ps hold at global route in
+``top-grt-5``, scratch runs, not yet through a whole pass).
 
 Floorplan
 ---------

@@ -52,3 +52,6 @@ tile-signoff-6,2026-12-21,tile,signoff,152.4,0.0,6.5,0,0,2213.2,14772,SIGNOFF PA
 make-signoff-1,2026-12-21,both,signoff,,,,,,,,clean clone of 4f7cfae: tile-final and the top to global route with the figures of tile-final-2 and top-grt-3; the top's detailed route killed for memory 45 minutes in (other runs beside it); exit 2 after 2 h 24 min; not resumed
 top-signoff-4,2026-12-21,top,signoff,,,,,0,,,signoff run --only routing and lvs on top-final-5: both pass (routing 6 of 6; lvs 7 of 7)
 top-signoff-5,2026-12-21,top,signoff,,,,,0,,,signoff run --only drc -j 8 on top-final-5: passes (3 of 3 items) in 51 minutes; the deck ran on 231 of the die's 1152 windows; 217787 markers in 18 rules that stock blocks break too are not judged
+top-grt-4,2026-12-21,top,global route,0.0,0.0,1.2,0,,,,scratch route.tcl at 6 threads on top-cts-3 (leaf regrouping): before repair +13.2 ps and -32.6 ps; 464 buffers and 8567 hold cells; not the flow's thread count
+top-cts-4,2026-12-21,top,cts,7.6,0.0,9.2,,,,,scratch cts.tcl at 8 threads (the flow's count) with leaf_cluster.tcl on top-place-3: the figures of top-cts-3
+top-grt-5,2026-12-21,top,global route,10.8,0.0,10.0,0,,,,scratch route.tcl at 8 threads on top-cts-4: before repair +13.2 ps and -32.6 ps (pass 2: +12.5 and -21.4); 464 buffers and 8567 hold cells for 6464 endpoints (pass 2: 8032 for 6130); what the flow at 803b515 gives

@@ -366,9 +366,19 @@ What is left:
   and moves each buffer to its run, and moves a stranded register to the
   leaf below its trunk: widest leaf 211 to 42 um, code-bank clock pins over
   60 ps at SS (placement parasitics) 16 to 0, and the tree stage's figures
-  unchanged (setup +7.6 ps, hold +9.2 ps; scratch run of ``cts.tcl`` at
-  4 threads, ``top-cts-3``). With a 40 um bound the step stopped on its
-  42 um leaf, so its bound is 50.
+  unchanged (setup +7.6 ps, hold +9.2 ps; scratch runs of ``cts.tcl`` at
+  4 and 8 threads, ``top-cts-3`` and ``top-cts-4``, the same figures). With
+  a 40 um bound the step stopped on its 42 um leaf, so its bound is 50.
+  The route stage on it, in scratch folders, gave at the flow's 8 threads
+  setup +10.8 ps and hold +10.0 ps with 8,567 hold cells (``top-grt-5``;
+  this pass: +22.2 ps, +3.5 ps, 8,032), and at 6 threads +0.0 ps and
+  +1.2 ps (``top-grt-4``). Before repair its hold is 11 ps worse on the same
+  tile-to-reduction paths (-32.6 ps against -21.4 ps): the hub's clock
+  reaches the reduction's registers about 20 ps later on the global route
+  (495.6 ps against 475.5 ps at SS at the input budgets' reference register),
+  while the tree stage's own figures are the same; the cause was not found
+  in this session. At 8 threads the step stays in the flow for the next
+  pass, whose setup margin at global route is thus about 11 ps smaller.
 - **electrical**: 44 data pins over 320 ps at SS (379.6 ps the worst), on 19
   nets. Eleven are a reduction entry register's ``QN`` (SDFHx1) driving its
   functional buffer and the next register's scan input 70 to 155 um away;
