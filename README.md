@@ -27,6 +27,11 @@ signoff/pending lists every open item with its figure and cause.
 `make signoff` has not yet run end to end in one go: a clean checkout
 reproduced the tile and the top to global route, and its detailed route was
 killed for memory with other runs beside it (runs/make_signoff.rst).
+The flow at the head differs from the second pass's in one step: the top's
+tree stage regroups the code bank's clock leaves (flow/top/leaf_cluster.tcl,
+for the clocks miss), which scratch runs took to global route with setup
++10.8 ps and hold +10.0 ps (top-grt-5); a build from the head is therefore a
+third pass, not yet routed.
 
 The RTL is frozen at commit 25ec1fe. A later RTL change needs a reason from a
 report, a review or a failing test. Three have been made since, each with its
