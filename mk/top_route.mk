@@ -53,7 +53,7 @@ top-route: top-grt
 # changes, and take out the grid vias that the router shorted (flow/top/eco.tcl)
 top-eco: top-route
 	$(call top_run_stage,$(TOP_BUILD)/5_route.spef,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_extract.log $(TOP_ROOT)/flow/top/extract.tcl,\
-	  $(TOP_LATE_COMMON) $(TOP_BUILD)/5_route.odb.inputs $(TOP_ROOT)/flow/top/extract.tcl)
+	  $(TOP_LATE_COMMON) $(TOP_BUILD)/5_vias.odb.inputs $(TOP_ROOT)/flow/top/extract.tcl)
 	$(call top_run_stage,$(TOP_BUILD)/5_eco.odb,rm -f $(TOP_ECO_SUMMARY) && \
 	  { $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_eco.log $(TOP_ROOT)/flow/top/eco.tcl || $(call top_route_accept,$(TOP_ECO_SUMMARY)); },\
 	  $(TOP_LATE_COMMON) $(TOP_BUILD)/5_route.spef.inputs $(TOP_ROOT)/flow/top/eco.tcl)

@@ -1,13 +1,21 @@
 # dcg post-route ECO
 #
-# Two repairs on the routed database, routed in one detailed-routing session:
-# the setup and hold misses that its extraction shows, and the grid's via stacks
-# that the router could not route around. The stacks from the M2 rails to the
-# M7 straps land on M3 every 10.8 um along every row; in the dense hub the
-# router left signal shorts and spacing markers against them on M3 (runs
-# top-route-1 and top-route-3). The router's own repair (-repair_pdn_vias M3)
-# removes each grid via whose M3 shape a marker with a supply net touches.
-# Every row keeps its other stacks, one pair every 10.8 um.
+# Three repairs on the routed database after the grid-via stage, routed in one
+# detailed-routing session: the slew and capacitance misses that its
+# extraction shows, its setup and hold misses, and the grid's via stacks that
+# the router could not route around.
+# Repair at global route keeps slews a fifth under the limit, and still the
+# second pass had 44 data pins over it at SS on 19 nets of 58 to 187 um, eleven
+# of them a reduction entry register's QN (SDFHx1) with its scan hop (sign-off
+# run top-signoff-2). repair_design on that pass's extraction (scratch run
+# top-eco-1) buffered 84 nets and left 9 pins over, all on three such QN
+# nets, read on the old nets' extraction; its new nets have no parasitics
+# until they are routed (EST-0027), so the next extraction and sign-off judge
+# the result.
+# The stacks from the M2 rails to the M7 straps land on M3 every 10.8 um along
+# every row; the router's own repair (-repair_pdn_vias M3) removes each grid via
+# whose M3 shape a marker with a supply net touches. Every row keeps its other
+# stacks, one pair every 10.8 um.
 
 source [file join [file dirname [info script]] corners.tcl]
 set build $::env(TOP_BUILD)
@@ -16,7 +24,7 @@ file mkdir $reports
 set_thread_count $::env(THREADS)
 
 # Read the routed database and its extraction
-read_db $build/5_route.odb
+read_db $build/5_vias.odb
 source $kit_dir/setRC.tcl
 source [file join [file dirname [info script]] upper_rc.tcl]
 foreach scene {slow fast} {
@@ -42,6 +50,9 @@ foreach inst [$block getInsts] {
 # locked while the new and resized ones are legalized.
 remove_fillers
 global_route -start_incremental
+report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_slew_before.rpt
+repair_design -slew_margin 10 -cap_margin 10
+report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_slew_after.rpt
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 foreach inst [$block getInsts] {
