@@ -187,63 +187,86 @@ dict for {xy name} $kept_stacks {
 # (25 nm). A stack that keeps no cut clear stays whole, with its marker.
 set narrow_clearance 50
 set narrowed 0
-set kept_markers 0
+set left_markers {}
+# Every marker on a kept stack is gathered first, so that each via is
+# narrowed once, clear of all of them: the clean run of make signoff had three
+# markers on two neighbouring kept stacks, and narrowing one marker at a time
+# stopped on the second, whose via had already been replaced.
+set stack_markers {}
 dict for {marker sboxes} $under {
-  lassign $marker type sources mx0 my0 mx1 my1
-  set left 0
   foreach sbox $sboxes {
-    if {[dict exists $remove $sbox]} {
-      continue
+    if {![dict exists $remove $sbox]} {
+      set xy [$sbox getViaXY]
+      if {![dict exists $stack_markers $xy] || $marker ni [dict get $stack_markers $xy]} {
+        dict lappend stack_markers $xy $marker
+      }
     }
-    foreach other [dict get $stack_m3 [$sbox getViaXY]] {
-      set via [$other getBlockVia]
-      if {$via eq "NULL"} {
-        continue
-      }
-      set params [$via getViaParams]
-      set cuts [$params getNumCutCols]
-      set rows [$params getNumCutRows]
-      set pitch [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
-      set half [expr {[$params getXCutSize] / 2 + max([$params getXTopEnclosure], [$params getXBottomEnclosure])}]
-      lassign [$other getViaXY] x y
-      set best {}
-      set run {}
-      for {set k 0} {$k < $cuts} {incr k} {
-        set cx [expr {$x + ($k - ($cuts - 1) / 2.0) * $pitch}]
-        if {$cx + $half + $narrow_clearance <= $mx0 || $cx - $half - $narrow_clearance >= $mx1} {
-          lappend run $cx
-          if {[llength $run] > [llength $best]} {
-            set best $run
-          }
-        } else {
-          set run {}
-        }
-      }
-      if {$rows != 1 || [llength $best] == 0 || [llength $best] == $cuts} {
-        incr left
-        continue
-      }
-      set name [format "%s_cuts%d" [$via getName] [llength $best]]
-      set narrow [$block findVia $name]
-      if {$narrow eq "NULL"} {
-        set narrow [odb::dbVia_create $block $name]
-        $params setNumCutCols [llength $best]
-        $narrow setViaParams $params
-      }
-      set nx [expr {round(([lindex $best 0] + [lindex $best end]) / 2.0)}]
-      set swire [$other getSWire]
-      set shape [$other getWireShapeType]
-      odb::dbSBox_destroy $other
-      odb::dbSBox_create $swire $narrow $nx $y $shape
-      puts "pdn_vias: $name at [expr {$nx / 1000.0}] [expr {$y / 1000.0}] in place of [$via getName], clear of $type ($sources)"
-      incr narrowed
-    }
-  }
-  if {$left} {
-    incr kept_markers
-    puts "pdn_vias: marker left: $type ($sources)"
   }
 }
+dict for {xy on_stack} $stack_markers {
+  set left 0
+  foreach other [dict get $stack_m3 $xy] {
+    set via [$other getBlockVia]
+    if {$via eq "NULL"} {
+      incr left
+      continue
+    }
+    set params [$via getViaParams]
+    set cuts [$params getNumCutCols]
+    set rows [$params getNumCutRows]
+    set pitch [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+    set half [expr {[$params getXCutSize] / 2 + max([$params getXTopEnclosure], [$params getXBottomEnclosure])}]
+    lassign [$other getViaXY] x y
+    set best {}
+    set run {}
+    for {set k 0} {$k < $cuts} {incr k} {
+      set cx [expr {$x + ($k - ($cuts - 1) / 2.0) * $pitch}]
+      set clear 1
+      foreach marker $on_stack {
+        lassign $marker type sources mx0 my0 mx1 my1
+        if {!($cx + $half + $narrow_clearance <= $mx0 || $cx - $half - $narrow_clearance >= $mx1)} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        lappend run $cx
+        if {[llength $run] > [llength $best]} {
+          set best $run
+        }
+      } else {
+        set run {}
+      }
+    }
+    if {$rows != 1 || [llength $best] == 0 || [llength $best] == $cuts} {
+      incr left
+      continue
+    }
+    set name [format "%s_cuts%d" [$via getName] [llength $best]]
+    set narrow [$block findVia $name]
+    if {$narrow eq "NULL"} {
+      set narrow [odb::dbVia_create $block $name]
+      $params setNumCutCols [llength $best]
+      $narrow setViaParams $params
+    }
+    set nx [expr {round(([lindex $best 0] + [lindex $best end]) / 2.0)}]
+    set swire [$other getSWire]
+    set shape [$other getWireShapeType]
+    odb::dbSBox_destroy $other
+    odb::dbSBox_create $swire $narrow $nx $y $shape
+    set against [join [lmap marker $on_stack {format "%s (%s)" [lindex $marker 0] [lindex $marker 1]}] ", "]
+    puts "pdn_vias: $name at [expr {$nx / 1000.0}] [expr {$y / 1000.0}] in place of [$via getName], clear of $against"
+    incr narrowed
+  }
+  if {$left} {
+    foreach marker $on_stack {
+      if {![dict exists $left_markers $marker]} {
+        dict set left_markers $marker 1
+        puts "pdn_vias: marker left: [lindex $marker 0] ([lindex $marker 1])"
+      }
+    }
+  }
+}
+set kept_markers [dict size $left_markers]
 
 # Remove them
 set kinds {}
