@@ -63,7 +63,8 @@ set figures [report_top_timing 4_cts $reports]
 dict set clock bank_leaf_span_before_um [lindex $leaf_spans 0]
 dict set clock bank_leaf_span_after_um [lindex $leaf_spans 1]
 dict set clock stray_sinks_moved [lindex $strays 0]
-dict set clock stray_sinks_left [lindex $strays 1]
+dict set clock stray_sinks_buffered [lindex $strays 1]
+dict set clock stray_buffers [lindex $strays 2]
 write_summary $reports/4_cts.summary [dict merge $figures $clock]
 
 # Run checks

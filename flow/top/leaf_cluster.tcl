@@ -128,10 +128,19 @@ proc leaf_cluster {root_pattern} {
 # register sink more than stray_distance um from its net's driver moves to
 # the nearest leaf net below it whose buffer is within stray_reach um, and so
 # gets the leaf level's delay like its neighbours. Tiles' clock pins are left
-# alone: their nets are the macro tree's. A sink with no such leaf stays, and
-# is listed.
+# alone: their nets are the macro tree's.
+# A trunk is any clock net but a clknet_leaf net, so the builder's last
+# H-tree level (clknet_<level>_<n>__leaf_<clock>) counts too: pclk has no
+# clknet_leaf nets at all, its level-3 buffers stand by its root, and on one
+# of them the reset synchronizer and four request registers hung 92 and 100 um
+# from the buffer, at a clock slew of 80 ps at TT (third pass, sign-off run
+# top-signoff-6). The sinks that find no leaf within reach are grouped, each
+# group within stray_group um of its first sink, and each group gets a leaf
+# buffer of its own at its centre, driven from the trunk.
 set stray_distance 40.0
 set stray_reach 15.0
+set stray_group 30.0
+set stray_buffer BUFx4_ASAP7_75t_L
 
 proc leaf_cluster_strays {} {
   set block [ord::get_db_block]
@@ -156,12 +165,13 @@ proc leaf_cluster_strays {} {
     }
     if {[regexp {^clknet_leaf_\d+_(.*)$} $name -> root]} {
       dict lappend leaves $root [list $net $driver]
-    } elseif {![string match *leaf* $name]} {
+    } else {
       lappend trunks [list $net $driver]
     }
   }
   set moved 0
   set left 0
+  set orphans {}
   foreach trunk $trunks {
     lassign $trunk net driver
     lassign [$driver getLocation] dx dy
@@ -195,9 +205,7 @@ proc leaf_cluster_strays {} {
         }
       }
       if {$best eq ""} {
-        puts [format "leaf_cluster: %s stays on %s, %.1f um from its driver" [$inst getName] [$net getName] \
-          [expr {(abs($x - $dx) + abs($y - $dy)) / 1000.0}]]
-        incr left
+        dict lappend orphans $net $iterm
         continue
       }
       $iterm disconnect
@@ -207,8 +215,58 @@ proc leaf_cluster_strays {} {
       incr moved
     }
   }
-  puts "leaf_cluster: $moved stray register sinks moved to a leaf, $left left"
-  return [list $moved $left]
+
+  # Give each group of the other strays a leaf buffer of its own
+  set master [[ord::get_db] findMaster $::stray_buffer]
+  if {$master eq "NULL"} {
+    error "leaf_cluster: no master $::stray_buffer"
+  }
+  set added 0
+  dict for {net iterms} $orphans {
+    while {[llength $iterms]} {
+      set first [lindex $iterms 0]
+      lassign [[$first getInst] getLocation] fx fy
+      set group {}
+      set rest {}
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        if {(abs($x - $fx) + abs($y - $fy)) / 1000.0 <= $::stray_group} {
+          lappend group $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set iterms $rest
+      set sx 0
+      set sy 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+      }
+      set name [format "clkstray_%d" $added]
+      while {[$block findInst $name] ne "NULL"} {
+        set name ${name}_
+      }
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      set leaf [odb::dbNet_create $block [format "clknet_stray_%d_%s" $added [$net getName]]]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $leaf
+        puts [format "leaf_cluster: %s moved from %s to the new leaf buffer %s" [[$iterm getInst] getName] \
+          [$net getName] $name]
+      }
+      incr left [llength $group]
+      incr added
+    }
+  }
+  puts "leaf_cluster: $moved stray register sinks moved to a leaf, $left to $added new leaf buffers"
+  return [list $moved $left $added]
 }
 
 # Whether a leaf net hangs below the trunk net: walk up from the leaf's buffer
