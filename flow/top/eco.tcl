@@ -54,7 +54,10 @@ report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_slew_b
 repair_design -slew_margin 10 -cap_margin 10
 report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_slew_after.rpt
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+# Flat timing reads the tiles' paths into the hub about 9 ps worse at FF
+# than the tiles' views do (third pass: +5.1 ps by the views, -4.0 ps flat),
+# so hold keeps 15 ps in hand.
+repair_timing -hold -hold_margin 15
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $old $name] && [lindex [dict get $old $name] 0] eq [[$inst getMaster] getName] &&
