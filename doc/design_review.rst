@@ -65,7 +65,9 @@ and the verification page lists what each run checks.
        in a channel row under the halo of the tiles' grid, whose rails get
        stacks only in the vertical channels and strips. The second pass gives
        those rows stacks: top VDD 2.45% (worst in the strip at the right
-       edge) and VSS 2.02%, both under 2.5% (run ``top-signoff-2``)
+       edge) and VSS 2.02%, both under 2.5% (run ``top-signoff-2``); the
+       third pass, built by ``make signoff``, reads VDD 2.03% and VSS 2.03%
+       (run ``top-signoff-6``)
    * - DR-6
      - A 96 x 48 um tile at 58% leaves 2,673 um2, and the routed tile would
        land at 64 to 74%.
@@ -129,7 +131,9 @@ and the verification page lists what each run checks.
        level, full window 9.78 mW, idle 0.19 mW); 2.96% on the routed top's
        final netlist and extraction (full window 202.27 mW, idle 6.00 mW at
        TT, ``metrics-idle-power`` on run ``top-final-1``); 2.82% on the second
-       pass's (200.62 mW and 5.66 mW, on ``top-final-4``)
+       pass's (200.62 mW and 5.66 mW, on ``top-final-4``), and 2.82% on the
+       third pass's (200.63 mW and 5.66 mW, ``make signoff`` run
+       ``make-signoff-2`` on ``top-final-6``)
    * - DR-13
      - Adaptation runs with D = 20 and STEP = 7 and is disabled. The
        regressor gate closes at once, so no edge clears the history, and the

@@ -385,8 +385,14 @@ up to 211 um; after the tree, the bank's sinks are dealt out again in runs
 along the strip to the same leaf buffers, each buffer moved to its run, and
 a register that the builder left on a trunk far from its driver moves to
 the leaf below that trunk (``flow/top/leaf_cluster.tcl``; widest leaf 42 um
-in ``top-cts-4``, and +10.8 ps setup and +10.0 ps hold at global route in
-``top-grt-5``, scratch runs, not yet through a whole pass).
+in ``top-cts-4``; through the whole third pass in ``make-signoff-2``, where
+the bank's clock pins pass sign-off's slew limit).
+``pclk`` has no leaf level: its 84 registers hang on the builder's last
+H-tree nets, whose buffers stand near its root, and six of them, 92 to
+100 um out, missed the slew limit in that pass. Far sinks on any trunk
+with no leaf in reach now get a leaf buffer of their own, one for each
+group within 30 um (10 buffers for 86 sinks in the scratch run
+``top-cts-6``, not yet routed).
 
 Floorplan
 ---------

@@ -283,6 +283,10 @@ The second top pass's sign-off run (``top-signoff-2``) drew the mutant in
 tile 14 (survivor 98: ``'!rst_n || !adapt'`` stuck at 0 as the condition of
 ``history_valid <= '0``) and it survived there, with the assertion and the
 ``history`` run in the bench. It stays a survivor of that check.
+The third pass's sign-off run (``top-signoff-6``) drew it in tile 14 again,
+and its other three survivors are in the table above (a clock gate's test
+enable stuck open, ``req_write``'s enable and ``read_sel``'s setup
+condition in the register file).
 
 Vector files
 ------------

@@ -3,7 +3,8 @@ Rebuild from a clean checkout
 
 ``make signoff`` takes both levels from the sources to GDS, runs the sign-off
 command on each and then every project check.
-It has not yet run to its end.
+It first ran to its end in ``make-signoff-2`` (last section), with one
+restart after a fix to the grid-via stage.
 A clean checkout of commit ``36a434a`` in its own folder, with an empty
 ``HOME`` and ``build/`` as a plain folder, ran its first steps at 8 threads:
 
@@ -109,3 +110,80 @@ real in this checkout, since make runs any recipe line that calls make), and
 the project's checks go beside the top's sign-off run, with the vectors of
 the start (``-o vectors``). With the stage times above, the whole pass
 should take about five and a half hours.
+
+A clean checkout to the end: make-signoff-2
+-------------------------------------------
+
+A clean clone of ``6ea0548``, with ``build/`` linked to a folder of its own,
+ran ``make signoff`` under ``/usr/bin/time`` as the first run of a session,
+with nothing heavy beside the top's detailed route (two scratch trials ran
+before it and were stopped when it began; runs/top_pass3.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Clock time
+     - Outcome
+   * - ``make vectors``, ``make tile-final`` (``tile-final-3``)
+     - 00:27 to 00:53
+     - the tile of ``tile-final-2`` again
+   * - tile's sign-off run, ``-j 4`` (``tile-signoff-7``), beside the top's
+       first stages
+     - 00:53, ended before 01:18
+     - SIGNOFF PASS, 26 groups; lock not applicable, since the clone has no
+       copy of the specification's limits beside it
+   * - top: synthesis and placement, tree, global route
+       (``top-place-4``, ``top-cts-5``, ``top-grt-6``)
+     - 00:53 to 02:07
+     - placement byte for byte the one of ``top-place-3``; tree +7.6 ps and
+       +9.2 ps; global route +0.0 ps and +1.2 ps
+   * - detailed route, 14 threads (``top-route-5``)
+     - 02:07 to 03:57
+     - 33 markers after nine passes, every net wired, kept; peak 30.1 GB
+   * - grid-via stage
+     - 03:57
+     - stopped on a Tcl error (a kept stack with two markers, whose via the
+       first had already replaced)
+
+With the grid-via stage stopped, ``top-final`` did not run, and the steps
+after it ran on a database that did not exist: the project's checks failed
+at once, and the top's sign-off run was stopped by hand at 04:08.
+``824b92a`` mended the stage (each kept stack's vias are narrowed once,
+clear of every marker on it). The clone took it by fast-forward, together
+with ``8cb15c9``, which changes only the ECO stage that the pass does not
+run, and ``make signoff`` ran again in the same clone at 04:11. Every stage
+before the grid-via stage was kept by its inputs' hashes; the tile's
+sign-off run went again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Clock time
+     - Outcome
+   * - tile's sign-off run again (``tile-signoff-8``)
+     - 04:11 to 04:32
+     - SIGNOFF PASS, 26 groups
+   * - grid-via stage, extraction, GDS, picture (``top-final-6``)
+     - 04:15 to 04:26
+     - 52 vias removed, 6 narrowed, no marker left; setup +8.5 ps at SS,
+       hold +5.1 ps at FF; 65,018 cells
+   * - top's sign-off run, ``-j 8`` (``top-signoff-6``), beside the
+       project's checks
+     - 04:31 to 05:34
+     - SIGNOFF FAIL: electrical (87 data pins over 320 ps at SS), clocks
+       (6 ``pclk`` pins over 60 ps at TT) and record (runs/signoff.csv
+       held the first pass's figures); 26 groups pass, drc among them on
+       231 of 1152 windows
+   * - project checks
+     - 04:31 to 05:23
+     - scan shift, reset, SLVT, utilization, clock and idle power pass;
+       flat timing misses hold at FF by 4.0 ps
+
+So the whole pass, sources to sign-off, took about 5 h 5 min in two
+invocations (3 h 41 min to the grid-via stage's stop, and 1 h 21 min by
+``/usr/bin/time`` for the second, whose largest process held 13.7 GB; the route's peak
+was 30.1 GB), and ``make signoff`` ended with status 2, as it must
+while a sign-off group or a project figure misses.
+Figures, the tool's lines and the causes are in runs/top_pass3.rst.

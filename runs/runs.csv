@@ -55,3 +55,17 @@ top-signoff-5,2026-12-21,top,signoff,,,,,0,,,signoff run --only drc -j 8 on top-
 top-grt-4,2026-12-21,top,global route,0.0,0.0,1.2,0,,,,scratch route.tcl at 6 threads on top-cts-3 (leaf regrouping): before repair +13.2 ps and -32.6 ps; 464 buffers and 8567 hold cells; not the flow's thread count
 top-cts-4,2026-12-21,top,cts,7.6,0.0,9.2,,,,,scratch cts.tcl at 8 threads (the flow's count) with leaf_cluster.tcl on top-place-3: the figures of top-cts-3
 top-grt-5,2026-12-21,top,global route,10.8,0.0,10.0,0,,,,scratch route.tcl at 8 threads on top-cts-4: before repair +13.2 ps and -32.6 ps (pass 2: +12.5 and -21.4); 464 buffers and 8567 hold cells for 6464 endpoints (pass 2: 8032 for 6130); what the flow at 803b515 gives
+top-eco-1,2026-12-22,top,eco,,,,,,,,"scratch eco.tcl with repair_design (slew and cap margin 10%) on top-final-5 and its extraction at 4 threads: 99 buffers in 84 nets and 1 resize; pins over 320 ps 44 to 9 (three entry registers' QN nets, read on their old extraction); no setup or hold repair needed; its detailed route went over the whole die (10% of the first pass in 6 min, 26 GB) and was stopped for the clean run's route"
+top-grt-7,2026-12-22,top,global route,-24.3,-456.0,-26.8,,,,,scratch fresh global route of top-grt-3's database at 4 threads to read the slews that the route stage leaves: 38 pins over 320 ps; top-signoff-2's 44 pins at 207 to 333 ps; repair_design (20% margin) put 111 buffers in 80 nets; stopped before its incremental route for the clean run's route
+tile-final-3,2026-12-22,tile,final,152.4,0.0,6.5,0,0,2213.2,15177,make signoff in a clean clone of 6ea0548 (make-signoff-2): vectors and tile-final in 26 min; the tile of tile-final-2
+tile-signoff-7,2026-12-22,tile,signoff,152.4,0.0,6.5,0,0,2213.2,14772,"make-signoff-2 first invocation, -j 4 beside the top's first stages: SIGNOFF PASS, 26 groups; lock not applicable in the clone"
+top-place-4,2026-12-22,top,place,81.8,0.0,11.9,0,,7497,52756,make-signoff-2: synthesis and placement in 31 min; 3_place.odb byte for byte the one of top-place-3
+top-cts-5,2026-12-22,top,cts,7.6,0.0,9.2,,,,,make-signoff-2: tree with leaf regrouping in 9 min; 2807 hold cells; differs from top-cts-4 only in the orientation of 5 hold buffers at the die's edges
+top-grt-6,2026-12-22,top,global route,0.0,0.0,1.2,0,,,,make-signoff-2 at 8 threads in 34 min: before repair +13.2 and -32.6 ps; 464 buffers and 8567 hold cells; 10.8 ps below top-grt-5 of the same flow and thread count
+top-route-5,2026-12-22,top,route,,,,0,33,,,make-signoff-2 detailed route at 14 threads: 23511 4927 4334 391 122 56 39 35 33 markers by pass (31 on M3 against a supply and 2 Recheck flags); 1 h 50 min; peak 30.1 GB; kept with markers
+top-final-6,2026-12-22,top,final,8.5,0.0,5.1,,0,8541.0,65018,make-signoff-2: grid-via stage (after 824b92a; first form stopped on a Tcl error) removed 52 vias and narrowed 6 with no marker left; 11.4% SLVT; picture runs/images/dcg_top_routed_pass3.png
+tile-signoff-8,2026-12-22,tile,signoff,152.4,0.0,6.5,0,0,2213.2,14772,"make-signoff-2 second invocation, -j 4 beside top-final-6: SIGNOFF PASS, 26 groups"
+top-cts-6,2026-12-22,top,cts,30.2,0.0,9.2,,,,,scratch cts.tcl at 4 threads with stray sinks on any trunk buffered (02a253c) on top-place-4: 85 pclk and 1 clk sinks on 10 new leaf buffers; clock pins over 60 ps at SS on placement parasitics 41 to 1; 2711 hold cells; not the flow's thread count
+top-signoff-6,2026-12-22,top,signoff,8.5,0.0,5.1,,0,8541.0,65018,"make-signoff-2: signoff run -j 8 on top-final-6 in the clean clone, 63 min: SIGNOFF FAIL; 26 passed (slack ir 2.03%/2.03% gatesim lvs routing drc on 231 of 1152 windows power 147.1 mW mutants); fails electrical (87 data pins over 320 ps at SS; worst 392.4 ps); clocks (6 pclk pins over 60 ps at TT; 80.1 ps); record (runs/signoff.csv held the first pass's figures)"
+make-signoff-2,2026-12-22,both,signoff,8.5,0.0,5.1,0,0,8541.0,65018,"clean clone of 6ea0548: both levels to GDS, both sign-off runs and every project check; the grid-via stage stopped on a Tcl error after the route (3 h 41 min in); after 824b92a make signoff again in the same clone (1 h 21 min); about 5 h 5 min in all; exit 2 on top-signoff-6's misses and flat hold -4.0 ps at FF"
+top-signoff-7,2026-12-22,top,signoff,8.5,0.0,5.1,,,8541.0,,signoff run --only bench size design placement parasitics power slack exceptions record --record on top-final-6 in the clone: those groups pass; 17 figures written to runs/signoff.csv

@@ -11,27 +11,32 @@ pairs in the DAC's segment order. It is hardened on ASAP7 as a top level,
 phase.
 
 **The design is not signed off.** The tile is routed at 58.4% of its core and
-passes sign-off (SIGNOFF PASS, run tile-signoff-5, runs/tile_signoff.rst).
-The top's second pass (runs/top_pass2.rst) is routed, extracted and at GDS
-with the tile merged (runs top-route-4 to top-final-5): setup +13.4 ps at SS
-and hold +9.8 ps at FF by the tiles' views, +12.9 ps and +0.5 ps flat across
-the hierarchy. Its sign-off, run by groups (top-signoff-2, -4 and -5), passes slack,
-ir, gate simulation, lvs, routing, drc (on the 231 windows that the deck
-drew) and the port-register skew, and fails clocks (24 clock pins of the
-code bank's gated clock over the 60 ps slew limit at TT, 150.45 ps the
-worst) and electrical (44 data pins over 320 ps at SS, 379.6 ps the worst);
-routing had failed on five M3 markers at grid via stacks until the grid-via
-stage was mended. The first pass's sign-off run (top-signoff-1,
-runs/top_signoff.rst) had failed slack, electrical, clocks and ir.
+passes sign-off (SIGNOFF PASS, runs tile-signoff-5, -7 and -8,
+runs/tile_signoff.rst). `make signoff` has run from a clean checkout to GDS
+and both sign-off runs and every project check (make-signoff-2,
+runs/make_signoff.rst), with one restart after a fix to the top's grid-via
+stage (824b92a), which stopped on a case that this route was the first to
+show. It built the top's third pass (runs/top_pass3.rst, top-final-6):
+setup +8.5 ps at SS and hold +5.1 ps at FF by the tiles' views. The top's
+sign-off run (top-signoff-6) passes slack, ir, gate simulation, lvs,
+routing, drc (on the 231 of 1152 windows that the deck drew), mutants and
+power, and fails electrical (87 data pins
+over the 320 ps slew limit at SS, 392.4 ps the worst, most of them
+reduction entry registers driving a long scan hop), clocks (6 `pclk`
+pins over 60 ps at TT, 80.1 ps) and record (runs/signoff.csv still held
+the first pass's figures; the third pass's are now written there with the
+tool's `--record`); the code bank's clock leaves, the second
+pass's miss, now pass. Flat timing across the hierarchy misses hold at FF
+by 4.0 ps on five tile-to-hub paths; every other project check passes.
 signoff/pending lists every open item with its figure and cause.
-`make signoff` has not yet run end to end in one go: a clean checkout
-reproduced the tile and the top to global route, and its detailed route was
-killed for memory with other runs beside it (runs/make_signoff.rst).
-The flow at the head differs from the second pass's in one step: the top's
-tree stage regroups the code bank's clock leaves (flow/top/leaf_cluster.tcl,
-for the clocks miss), which scratch runs took to global route with setup
-+10.8 ps and hold +10.0 ps (top-grt-5); a build from the head is therefore a
-third pass, not yet routed.
+The flow at the head differs from the third pass's in two stages that have
+not been routed with the changes yet: the tree stage gives far clock sinks leaf buffers of
+their own (02a253c, for the `pclk` miss; 41 to 1 clock pins over 60 ps at
+SS at the tree stage, scratch run top-cts-6), and the post-route ECO stage,
+still off by default (`TOP_ECO=0`), repairs slews and keeps 15 ps of hold
+in hand on the extraction (8cb15c9, 1d0e374), for the electrical and flat
+hold misses; a scratch run of its repair on the second pass took the pins
+over the slew limit from 44 to 9 before its reroute (top-eco-1).
 
 The RTL is frozen at commit 25ec1fe. A later RTL change needs a reason from a
 report, a review or a failing test. Three have been made since, each with its
@@ -44,37 +49,39 @@ netlist is the one of 10417f2.
 
 ![Routed tile, 89.4 x 45.9 um, run tile-final-2](runs/images/dcg_tile_routed.png)
 
-![Routed top, second pass, 316.0 x 358.6 um, run top-final-5](runs/images/dcg_top_routed_pass2.png)
+![Routed top, third pass, 316.0 x 358.6 um, run top-final-6](runs/images/dcg_top_routed_pass3.png)
 
 ## Targets and results
 
 Every figure names the run that made it; runs/runs.csv holds every run and
 runs/*.rst the records. Only the tile is signed off. Its figures come from
-tile-final-2 and tile-signoff-5 (commit 3f4f8c5's RTL, `TAPS = 5`). The top's
-figures come from its second pass (top-place-3 to top-final-5, sign-off run
-top-signoff-2 without drc), built from the RTL of 7b8e40f, whose netlist
-equals that of 3f4f8c5 but for source-line attributes, by the flow of
-ebc36a0 with the grid-via stage of f813577; the first pass's figures
-(top-final-1, top-signoff-1) are in runs/top_signoff.rst.
+tile-final-2 and tile-signoff-5 (commit 3f4f8c5's RTL, `TAPS = 5`), which
+make-signoff-2 rebuilt and signed off again (tile-final-3, tile-signoff-7
+and -8). The top's figures come from its third pass (top-place-4 to
+top-final-6, sign-off run top-signoff-6 and the project checks of
+make-signoff-2), built by `make signoff` in a clean clone of 6ea0548 (the
+RTL of 3f4f8c5) with the grid-via stage of 824b92a; the second pass's
+figures are in runs/top_pass2.rst and the first's (top-final-1,
+top-signoff-1) in runs/top_signoff.rst.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 16 samples a cycle | 16.000 | bench `workload` (signoff `bench`) |
 | Latency, sample to code | at most 13 cycles | 8 | bench `workload` |
 | Compute clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps | routed and extracted: setup +152.4 ps at SS, hold +6.5 ps at FF, skew 24.0 ps at SS | tile-final-2, tile-signoff-5 (SIGNOFF PASS) |
-| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | second pass, routed and extracted: setup +13.4 ps at SS by the tiles' views (sign-off's slack passes at every mode and corner); flat across the hierarchy +12.9 ps. First pass -44.5 ps | top-final-5, top-signoff-2, metrics-flat-timing on top-final-3; top-signoff-1 |
-| Hold at SS and FF, 8 ps | no negative slack | tile +6.5 ps at FF; top +9.8 ps at FF by the tiles' views, +0.5 ps flat (second pass; the first read -4.8 and -13.0 ps) | tile-signoff-5, top-signoff-2, metrics-flat-timing on top-final-3 |
+| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | third pass, routed and extracted: setup +8.5 ps at SS by the tiles' views (sign-off's slack passes at every mode and corner); flat across the hierarchy +8.5 ps. Second pass +13.4 ps, first -44.5 ps | top-final-6, top-signoff-6, metrics-flat-timing in make-signoff-2; top-final-5, top-final-1 |
+| Hold at SS and FF, 8 ps | no negative slack | tile +6.5 ps at FF; top +5.1 ps at FF by the tiles' views, -4.0 ps flat on five tile-to-hub paths (missed; the second pass read +9.8 and +0.5 ps) | tile-signoff-5, top-signoff-6, metrics-flat-timing in make-signoff-2 |
 | Tile size | about 24,000 cells (ceiling 48,000) | 14,831 cells at synthesis, `TAPS = 5` | tile-synth-taps5 |
-| Top's own size | about 17,000 cells (ceiling 34,000) | 44,457 cells at synthesis without buffers and ties (50,770 with them), 64,729 in the second pass's final top with 8,032 hold delay cells, at `TAPS = 5` with ABC's adders; over the estimate and the ceiling, within sign-off's size bar of 1.5 times | top-synth-taps5, top-final-5, top-signoff-2 |
+| Top's own size | about 17,000 cells (ceiling 34,000) | 44,457 cells at synthesis without buffers and ties (50,770 with them), 65,018 in the third pass's final top with 8,567 hold delay cells, at `TAPS = 5` with ABC's adders; over the estimate and the ceiling, within sign-off's size bar of 1.5 times | top-synth-taps5, top-final-6, top-signoff-6 |
 | Tile utilization | 58% routed | 58.4% routed (core sized from the measured 4.3% growth) | tile-route-58, tile-final-2 |
 | Top outline | roughly square, channels at most 12 um | 316.0 x 358.6 um (aspect 0.88), channels and strips 11.84 to 11.95 um | check-top-floorplan on top-place-3 |
 | Routing layers | tile M1 to M5, top M2 to M7, M8 and M9 power | held by the flow and checked | check-tile-floorplan, check-top-floorplan |
-| Global-route overflow and route markers | none | tile 0 and 0; top 0 overflow, 34 router markers on M3 against grid stacks after eight passes, whose vias the grid-via stage removes or narrows (second pass); sign-off's routing check finds none after f813577, and drc passes | tile-final-2, top-grt-3, top-route-4, top-signoff-4, top-signoff-5 |
-| SLVT share | at most 32% of cells | tile 21.2%; top's own 11.4%; flat 19.1%, on the final databases | metrics-slvt on top-final-3 |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.24% VDD, 0.26% VSS; top VDD 2.45% (at the right-edge strip, 0.05 points under the bar), VSS 2.02% in the second pass (the first read VSS 4.33% in a channel row under the tiles' grid halo) | tile-signoff-5, top-signoff-2 |
-| Idle power | at most 15% of full load | top 2.82% (200.62 mW full, 5.66 mW idle at TT, final netlist and extraction); tile alone 1.93% | metrics-idle-power on top-final-4, tile-route-1 |
-| Bench, coverage, mutants, gate simulation | sign-off's bars | pass at both levels, gate simulation on both final netlists | `make ci`, tile-signoff-5, top-signoff-2 |
-| Scan shift | every chain shifts every bit | tile 2 chains of 1,079 flops; top 9 chains, 41,885 flops; pass on both routed netlists | check-scan-shift on top-final-3 |
+| Global-route overflow and route markers | none | tile 0 and 0; top 0 overflow, 33 router markers after nine passes (31 on M3 against grid stacks, whose vias the grid-via stage removes or narrows, and 2 `Recheck` flags), third pass; sign-off's routing check passes, and drc on the 231 of 1152 windows that it drew | tile-final-2, top-grt-6, top-route-5, top-final-6, top-signoff-6 |
+| SLVT share | at most 32% of cells | tile 21.2%; top's own 11.4%; flat 19.1%, on the final databases | metrics-slvt in make-signoff-2 |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.24% VDD, 0.26% VSS; top VDD 2.03%, VSS 2.03% in the third pass (the second read 2.45% and 2.02%, the first VSS 4.33% in a channel row under the tiles' grid halo) | tile-signoff-5, top-signoff-6 |
+| Idle power | at most 15% of full load | top 2.82% (200.63 mW full, 5.66 mW idle at TT, final netlist and extraction); tile alone 1.93% | metrics-idle-power in make-signoff-2, tile-route-1 |
+| Bench, coverage, mutants, gate simulation | sign-off's bars | pass at both levels, gate simulation on both final netlists | `make ci`, tile-signoff-8, top-signoff-6 |
+| Scan shift | every chain shifts every bit | tile 2 chains of 1,079 flops; top 9 chains, 41,885 flops; pass on both routed netlists | check-scan-shift in make-signoff-2 |
 | Reset, four-state | no control output unknown after reset | pass (`code_valid`, `code`, `pready`, `pslverr`, `scan_out`) | check-reset-x, in CI |
 | Coverage | at least 90% of lines and branches | 100% of lines and branches at both levels | `make ci` (signoff `coverage`) |
 
@@ -93,7 +100,7 @@ needs it and writes none of its checks.
 | `make tile-place`, `make tile-abstract` | the tile through placement, and its LEF and Liberty views |
 | `make tile-final` | the tile's clock tree, routing, GDS and views from the routed database |
 | `signoff run signoff/dcg_tile.toml` | the tile's whole sign-off run, on the routed tile |
-| `make top-place`, `make top-final` | the top through placement on the tile's views, and on to its clock tree, routing, ECO, extraction and GDS |
+| `make top-place`, `make top-final` | the top through placement on the tile's views, and on to its clock tree, routing, ECO (with `TOP_ECO=1`), extraction and GDS |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and every project check below |
 | `make check-scan-shift`, `make check-reset-x` | scan shift through every chain of both routed netlists; the four-state reset run |
 | `make metrics-flat-timing`, `metrics-clock`, `metrics-slvt`, `metrics-utilization`, `metrics-idle-power` | flat timing, clock arrival across the hierarchy, SLVT share, utilization and the idle power ratio, on the final databases |
