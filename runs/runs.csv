@@ -69,3 +69,4 @@ top-cts-6,2026-12-22,top,cts,30.2,0.0,9.2,,,,,scratch cts.tcl at 4 threads with 
 top-signoff-6,2026-12-22,top,signoff,8.5,0.0,5.1,,0,8541.0,65018,"make-signoff-2: signoff run -j 8 on top-final-6 in the clean clone, 63 min: SIGNOFF FAIL; 26 passed (slack ir 2.03%/2.03% gatesim lvs routing drc on 231 of 1152 windows power 147.1 mW mutants); fails electrical (87 data pins over 320 ps at SS; worst 392.4 ps); clocks (6 pclk pins over 60 ps at TT; 80.1 ps); record (runs/signoff.csv held the first pass's figures)"
 make-signoff-2,2026-12-22,both,signoff,8.5,0.0,5.1,0,0,8541.0,65018,"clean clone of 6ea0548: both levels to GDS, both sign-off runs and every project check; the grid-via stage stopped on a Tcl error after the route (3 h 41 min in); after 824b92a make signoff again in the same clone (1 h 21 min); about 5 h 5 min in all; exit 2 on top-signoff-6's misses and flat hold -4.0 ps at FF"
 top-signoff-7,2026-12-22,top,signoff,8.5,0.0,5.1,,,8541.0,,signoff run --only bench size design placement parasitics power slack exceptions record --record on top-final-6 in the clone: those groups pass; 17 figures written to runs/signoff.csv
+top-signoff-8,2026-12-22,top,signoff,,,,,,,,"signoff run --only routing,record --record -j 4 on top-final-6 in the clone: routing passes; wire_length_um 1.1063e+06 written to runs/signoff.csv"
