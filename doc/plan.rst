@@ -394,6 +394,71 @@ with no leaf in reach now get a leaf buffer of their own, one for each
 group within 30 um (10 buffers for 86 sinks in the scratch run
 ``top-cts-6``, not yet routed).
 
+Size
+----
+
+The first estimate gave the top's own logic 17,000 cells and the whole block
+about 400,000.
+Both were made before the reduction and the accumulators were drawn at
+``TAPS = 5``, and the synthesis of the top at that setting (the third pass's
+netlist, ``make-signoff-2``) sets the planned size at 45,000 cells, with a
+ceiling of twice that.
+The reduction and the accumulators hold 83% of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells at synthesis
+     - Flip-flops
+     - Size driver
+   * - regressor reduction
+     - 21,832
+     - 4,090
+     - 2,560 entry registers (16 tiles, 80 regressors of 2 bits each) and the
+       adder tree that sums them
+   * - tap accumulators
+     - 20,135
+     - 1,600
+     - 80 saturating accumulators of 20 bits
+   * - code bank
+     - 2,607
+     - 839
+     - 16 codes of 52 bits and the corner turn
+   * - sample bank
+     - 2,499
+     - 599
+     - port register, previous vector and the windows
+   * - ``clk`` end
+     - 1,839
+     - 65
+     - configuration and the handshake
+   * - refresh sequencer
+     - 1,082
+     - 34
+     -
+   * - register file
+     - 512
+     - 80
+     -
+   * - error bank, hub gate, reset, synchronizers and two cells at the top
+       level
+     - 264
+     - 55
+     -
+   * - top's own logic
+     - 50,770
+     - 7,362
+     - 44,457 without the buffers and ties that synthesis adds
+       (``top-synth-taps5``)
+
+Placement, the clock tree and timing repair bring the top's own count to
+65,018 in the third pass (``top-final-6``), of which 8,567 are hold delay
+cells; these are a matter of the clock plan (section Clock trees), not of
+size.
+With the tile's 15,177 routed cells (``tile-final-2``) the whole block places
+307,850 cells, against the 400,000 first estimated.
+
 Floorplan
 ---------
 

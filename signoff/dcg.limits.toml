@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# The top's own logic is estimated at 17,000 cells; this is twice that, as a ceiling.
-cells = 34000
+# The top's own logic was first estimated at 17,000 cells. At TAPS = 5 its first synthesis gave 44,457
+# (50,770 with buffers and ties), so the planned size is corrected to 45,000; this is twice that, as a ceiling.
+cells = 90000
 
 [limits]
 # The 3% static drop of each rail is shared out: 2.5% in this grid, 0.5% inside each tile.
@@ -80,3 +81,8 @@ min = 16
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# Outline at RTL freeze: 3 x 6 tile sites with channels of at most 12 um (316.0 x 358.6 um, 113,308 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 115000

@@ -4,8 +4,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size 24,000 cells at TAPS = 4; this is twice that estimate, as a ceiling.
-cells = 48000
+# First estimated at 24,000 cells. TAPS = 5, the largest setting, synthesizes to about 15,000 (14,831 at the
+# first synthesis), so the planned size is corrected to 15,000; this is twice that, as a ceiling.
+cells = 30000
 
 [limits]
 # The 3% static drop of each rail is shared out: 0.5% inside the tile, 2.5% in the top's grid.
@@ -26,3 +27,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 58% routed utilization at about 2:1 (89.4 x 45.9 um, 4,104.6 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 4180

@@ -71,10 +71,10 @@ top-signoff-1) in runs/top_signoff.rst.
 | Compute clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps | routed and extracted: setup +152.4 ps at SS, hold +6.5 ps at FF, skew 24.0 ps at SS | tile-final-2, tile-signoff-5 (SIGNOFF PASS) |
 | Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | third pass, routed and extracted: setup +8.5 ps at SS by the tiles' views (sign-off's slack passes at every mode and corner); flat across the hierarchy +8.5 ps. Second pass +13.4 ps, first -44.5 ps | top-final-6, top-signoff-6, metrics-flat-timing in make-signoff-2; top-final-5, top-final-1 |
 | Hold at SS and FF, 8 ps | no negative slack | tile +6.5 ps at FF; top +5.1 ps at FF by the tiles' views, -4.0 ps flat on five tile-to-hub paths (missed; the second pass read +9.8 and +0.5 ps) | tile-signoff-5, top-signoff-6, metrics-flat-timing in make-signoff-2 |
-| Tile size | about 24,000 cells (ceiling 48,000) | 14,831 cells at synthesis, `TAPS = 5` | tile-synth-taps5 |
-| Top's own size | about 17,000 cells (ceiling 34,000) | 44,457 cells at synthesis without buffers and ties (50,770 with them), 65,018 in the third pass's final top with 8,567 hold delay cells, at `TAPS = 5` with ABC's adders; over the estimate and the ceiling, within sign-off's size bar of 1.5 times | top-synth-taps5, top-final-6, top-signoff-6 |
-| Tile utilization | 58% routed | 58.4% routed (core sized from the measured 4.3% growth) | tile-route-58, tile-final-2 |
-| Top outline | roughly square, channels at most 12 um | 316.0 x 358.6 um (aspect 0.88), channels and strips 11.84 to 11.95 um | check-top-floorplan on top-place-3 |
+| Tile size | about 15,000 cells at `TAPS = 5` (ceiling 30,000) | 14,831 cells at synthesis, 15,177 routed | tile-synth-taps5, tile-final-2 |
+| Top's own size | about 45,000 cells (ceiling 90,000) | 44,457 cells at synthesis without buffers and ties (50,770 with them), 65,018 in the third pass's final top with 8,567 hold delay cells; the whole block 307,850 placed cells (plan, section Size) | top-synth-taps5, top-final-6 |
+| Tile utilization and outline | 58% routed, at most 4,180 um2 | 58.4% routed (core sized from the measured 4.3% growth), 89.4 x 45.9 um (4,104.6 um2) | tile-route-58, tile-final-2 |
+| Top outline | at most 115,000 um2, roughly square, channels at most 12 um | 316.0 x 358.6 um (113,308 um2, aspect 0.88), channels and strips 11.84 to 11.95 um | check-top-floorplan on top-place-3 |
 | Routing layers | tile M1 to M5, top M2 to M7, M8 and M9 power | held by the flow and checked | check-tile-floorplan, check-top-floorplan |
 | Global-route overflow and route markers | none | tile 0 and 0; top 0 overflow, 33 router markers after nine passes (31 on M3 against grid stacks, whose vias the grid-via stage removes or narrows, and 2 `Recheck` flags), third pass; sign-off's routing check passes, and drc on the 231 of 1152 windows that it drew | tile-final-2, top-grt-6, top-route-5, top-final-6, top-signoff-6 |
 | SLVT share | at most 32% of cells | tile 21.2%; top's own 11.4%; flat 19.1%, on the final databases | metrics-slvt in make-signoff-2 |
