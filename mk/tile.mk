@@ -80,7 +80,7 @@ tile-place: tile-floorplan
 tile-abstract: tile-place
 	$(call tile_stage,$(TILE_BUILD)/views/dcg_tile.lef $(TILE_BUILD)/views/dcg_tile_ss.lib \
 	  $(TILE_BUILD)/views/dcg_tile_tt.lib $(TILE_BUILD)/views/dcg_tile_ff.lib,\
-	  $(TILE_ABSTRACT_SOURCE) flow/tile/abstract.tcl $(TILE_SDC) $(TILE_COMMON),\
+	  $(TILE_ABSTRACT_SOURCE) flow/tile/abstract.tcl scripts/view_ocv.py $(TILE_SDC) $(TILE_COMMON),\
 	  for view in lef ss tt ff; do \
 	    ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) ABSTRACT_VIEW=$$view \
 	      $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/4_abstract_$$view.log flow/tile/abstract.tcl || exit 1; \

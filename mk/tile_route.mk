@@ -43,7 +43,7 @@ tile-final: tile-route
 	    -r $(FLOW_HOME)/util/def2stream.py > $(TILE_BUILD)/logs/6_gds.log 2>&1 && \
 	  ! grep -i 'warning\|error' $(TILE_BUILD)/logs/6_gds.log | grep -v 'DEF UNITS does not match',)
 	$(call tile_stage,$(TILE_VIEWS),$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef \
-	  flow/tile/abstract.tcl $(TILE_SDC) $(TILE_ROUTE_COMMON),\
+	  flow/tile/abstract.tcl scripts/view_ocv.py $(TILE_SDC) $(TILE_ROUTE_COMMON),\
 	  for view in lef ss tt ff; do \
 	    ABSTRACT_SOURCE=$(TILE_BUILD)/6_final.odb ABSTRACT_VIEW=$$view \
 	      $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/6_abstract_$$view.log flow/tile/abstract.tcl || exit 1; \

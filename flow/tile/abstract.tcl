@@ -43,5 +43,77 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-write_timing_model -library_name dcg_tile_$view -cell_name dcg_tile $views/dcg_tile_$view.lib
+write_timing_model -library_name dcg_tile_$view -cell_name dcg_tile $views/dcg_tile_$view.model.lib
+
+# Correct the model for on-chip variation
+# write_timing_model sets the derates aside and writes the latest arrival at
+# every output, so the fast view read the tiles' outputs into the hub about
+# 10 ps later than flat timing did, and the top's hold repair stopped short
+# (make-signoff-2: +5.1 ps by the views, -4.0 ps flat). Each check at an input
+# grows by what the derates take from its worst slack, and the fast view,
+# which the top times hold against, gets the earliest arrival at each output.
+proc worst_slack {args} {
+  set ends [find_timing_paths {*}$args -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return ""
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+proc port_arrival {args} {
+  set ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return ""
+  }
+  return [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+}
+set inputs [all_inputs -no_clocks]
+
+# Take the derated slacks, then the nominal ones
+set slacks [dict create]
+foreach derated {1 0} {
+  if {!$derated} {
+    set_timing_derate -early 1.0 -cell_delay -net_delay
+    set_timing_derate -late 1.0 -cell_delay -net_delay
+  }
+  foreach port $inputs {
+    set name [get_full_name $port]
+    foreach rf {rise fall} {
+      foreach {check side} {hold_rising min setup_rising max} {
+        dict set slacks $derated $name $check $rf [worst_slack -${rf}_from $port -path_delay $side]
+      }
+    }
+  }
+}
+
+# Write the corrections
+set corrections [open $views/dcg_tile_$view.ocv w]
+foreach port $inputs {
+  set name [get_full_name $port]
+  foreach rf {rise fall} {
+    foreach check {hold_rising setup_rising} {
+      set derated [dict get $slacks 1 $name $check $rf]
+      set nominal [dict get $slacks 0 $name $check $rf]
+      if {$derated eq "" || $nominal eq ""} {
+        continue
+      }
+      puts $corrections [format "%s %s %s %.5f" $name $check $rf [expr {$nominal - $derated}]]
+    }
+  }
+}
+if {$view eq "ff"} {
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach rf {rise fall} {
+      set early [port_arrival -${rf}_to $port -path_delay min]
+      set late [port_arrival -${rf}_to $port -path_delay max]
+      if {$early eq "" || $late eq ""} {
+        continue
+      }
+      puts $corrections [format "%s rising_edge %s %.5f" $name $rf [expr {$early - $late}]]
+    }
+  }
+}
+close $corrections
+exec python3 [file dirname [info script]]/../../scripts/view_ocv.py $views/dcg_tile_$view.model.lib \
+  $views/dcg_tile_$view.ocv $views/dcg_tile_$view.lib >@ stdout 2>@ stderr
 puts "abstract: $views/dcg_tile_$view.lib from $source"
