@@ -18,6 +18,12 @@ if {!([info exists ::timing_view] && $::timing_view)} {
 }
 set_load 10 [all_outputs]
 
+# output load budgets
+# The top's wires from the codes, regressors and scan outputs reached 37 fF
+# in its third pass (top-final-6), and 21 fF from regr_valid.
+set_load 40 [get_ports {code[*] regr_pos[*] regr_neg[*] scan_out[*]}]
+set_load 25 [get_ports regr_valid]
+
 # scan controls
 # Shift is on for the whole mode.
 set_case_analysis 1 [get_ports scan_enable]

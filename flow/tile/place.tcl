@@ -40,7 +40,11 @@ scan_stitch clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}} *meta*
 
 # buffer ports and repair
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -inputs
+# Drive every output from a BUFx4, so that the tile drives the top's wire
+# itself: BUFx2 outputs on 37 fF of top wire left 357 ps at the far end at SS
+# (top-signoff-6).
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
 repair_design
 global_connect
 
