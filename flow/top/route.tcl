@@ -48,10 +48,10 @@ estimate_parasitics -global_routing
 set before [report_top_timing 5_grt_before $reports]
 # Slew and capacitance keep a fifth in hand, and setup 10 ps, because the
 # detailed route's detours took 112 data pins past the slew limit at SS after
-# the last repair (top-signoff-1). Hold keeps 25 ps for the tile-to-hub paths,
-# which flat timing reads 8 ps worse than the tiles' views and which missed
-# by up to 4.8 ps at FF with 10 ps here.
-repair_design -slew_margin 20 -cap_margin 20
+# the last repair (top-signoff-1). No wire runs over 60 um unbuffered: in the
+# third pass the reduction's entry registers (SDFHx1) drove the buffer that
+# placement had put by their adder 100 um away, at up to 365 ps (top-signoff-6).
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # Repair hold on the global route's parasitics, held fixed
@@ -75,7 +75,71 @@ foreach scene {slow fast} {
   read_spef -corner $scene ${hold_spef}_$scene.spef
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin 25
+
+# Keep the hold margin that each class of endpoint needs
+# From the end of this stage to the extraction of the routed third pass, hold
+# at FF fell by at most 13.1 ps on the 7,202 scan inputs under 50 ps of slack,
+# and by 25.7 ps on the data inputs behind the tiles' outputs, whose long top
+# wires read faster once extracted. Repair keeps 14 ps everywhere, and the
+# registers that capture a tile output get 13 ps more clock uncertainty for
+# it, on top of the 8 ps that the SDC sets.
+set nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+}
+set tile_clock_pins {}
+while {[llength $nets]} {
+  set net [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      set clock_pin [sta::find_pin "[string map {\\ {}} [$inst getName]]/CLK"]
+      if {$clock_pin eq "NULL" || $clock_pin eq ""} {
+        error "route: no clock pin on [$inst getName]"
+      }
+      lappend tile_clock_pins $clock_pin
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+set tile_clock_pins [lsort -unique $tile_clock_pins]
+puts "route: [llength $tile_clock_pins] registers capture a tile output"
+if {![llength $tile_clock_pins]} {
+  error "route: no register captures a tile output"
+}
+set_clock_uncertainty -hold 21 $tile_clock_pins
+repair_timing -hold -hold_margin 14
+unset_clock_uncertainty -hold $tile_clock_pins
+file delete ${hold_spef}_slow.spef ${hold_spef}_fast.spef
+source [file join [file dirname [info script]] legalize.tcl]
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+global_route -end_incremental
+
+# Repair slews again on the new global route
+# Hold cells load their nets and legalization moves cells, so that the first
+# repair's figures no longer hold: a fresh global route of the second pass
+# read 44 pins at 207 to 333 ps at SS (top-grt-7).
+estimate_parasitics -global_routing -spef_file $hold_spef.spef
+estimate_parasitics -placement
+foreach scene {slow fast} {
+  read_spef -corner $scene ${hold_spef}_$scene.spef
+}
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
 file delete ${hold_spef}_slow.spef ${hold_spef}_fast.spef
 source [file join [file dirname [info script]] legalize.tcl]
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
