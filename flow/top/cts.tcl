@@ -46,6 +46,14 @@ estimate_parasitics -placement
 set before [report_top_timing 4_cts_before $reports]
 set clock [report_top_clock 4_cts $reports]
 
+# Buffer long wires
+# No driver sees more than 60 um of wire: in the third pass the reduction's
+# entry registers (SDFHx1) drove the buffer that placement had put by their
+# adder, up to 115 um away, at up to 366 ps at SS (top-signoff-6). On global-
+# route parasitics each buffer reroutes its nets, so the long wires are
+# buffered here, on placement's.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
+
 # Repair setup and hold at both corners
 # Hold inside a tile reads a few ps worse in flat timing than alone, and the
 # top's hold paths into the tiles get the same 10 ps in hand.

@@ -48,10 +48,8 @@ estimate_parasitics -global_routing
 set before [report_top_timing 5_grt_before $reports]
 # Slew and capacitance keep a fifth in hand, and setup 10 ps, because the
 # detailed route's detours took 112 data pins past the slew limit at SS after
-# the last repair (top-signoff-1). No wire runs over 60 um unbuffered: in the
-# third pass the reduction's entry registers (SDFHx1) drove the buffer that
-# placement had put by their adder 100 um away, at up to 365 ps (top-signoff-6).
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
+# the last repair (top-signoff-1).
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # Repair hold on the global route's parasitics, held fixed
@@ -139,7 +137,7 @@ foreach scene {slow fast} {
   read_spef -corner $scene ${hold_spef}_$scene.spef
 }
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
+repair_design -slew_margin 20 -cap_margin 20
 file delete ${hold_spef}_slow.spef ${hold_spef}_fast.spef
 source [file join [file dirname [info script]] legalize.tcl]
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
