@@ -46,13 +46,15 @@ estimate_parasitics -placement
 set before [report_top_timing 4_cts_before $reports]
 set clock [report_top_clock 4_cts $reports]
 
-# Buffer long wires
-# No driver sees more than 60 um of wire: in the third pass the reduction's
-# entry registers (SDFHx1) drove the buffer that placement had put by their
-# adder, up to 115 um away, at up to 366 ps at SS (top-signoff-6). On global-
-# route parasitics each buffer reroutes its nets, so the long wires are
-# buffered here, on placement's.
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
+# Repair slews with 40% in hand
+# In the third pass the reduction's entry registers (SDFHx1) drove the buffer
+# that placement had put by their adder, up to 115 um away, at up to 366 ps
+# at SS once routed (top-signoff-6), from estimates under the global-route
+# stage's 256 ps. On the third pass's tree this repair buffered 993 nets with
+# 1,922 buffers; a 60 um wire limit instead took 8,639 buffers, and 100 um
+# 2,918 (scratch runs on top-cts-7). On global-route parasitics each buffer
+# reroutes its nets, so this is done here, on placement's.
+repair_design -slew_margin 40 -cap_margin 40
 
 # Repair setup and hold at both corners
 # Hold inside a tile reads a few ps worse in flat timing than alone, and the
