@@ -70,3 +70,12 @@ top-signoff-6,2026-12-22,top,signoff,8.5,0.0,5.1,,0,8541.0,65018,"make-signoff-2
 make-signoff-2,2026-12-22,both,signoff,8.5,0.0,5.1,0,0,8541.0,65018,"clean clone of 6ea0548: both levels to GDS, both sign-off runs and every project check; the grid-via stage stopped on a Tcl error after the route (3 h 41 min in); after 824b92a make signoff again in the same clone (1 h 21 min); about 5 h 5 min in all; exit 2 on top-signoff-6's misses and flat hold -4.0 ps at FF"
 top-signoff-7,2026-12-22,top,signoff,8.5,0.0,5.1,,,8541.0,,signoff run --only bench size design placement parasitics power slack exceptions record --record on top-final-6 in the clone: those groups pass; 17 figures written to runs/signoff.csv
 top-signoff-8,2026-12-22,top,signoff,,,,,,,,"signoff run --only routing,record --record -j 4 on top-final-6 in the clone: routing passes; wire_length_um 1.1063e+06 written to runs/signoff.csv"
+tile-views-1,2026-12-22,tile,abstract,,,,,,,,tile views of tile-final-3 with the OCV correction (cc43c0e): fast view's clock-to-output arcs 432 earlier by 7.5-10.6 ps; hold checks of 286 inputs grown 11.7-13.6 ps; slow view's setup checks grown 19.7-66.1 ps
+top-views-1,2026-12-22,top,sta,,,-3.0,,,,,top-final-6 timed with the views of tile-views-1: worst tile-to-hub hold at FF -3.0 ps (old views +5.1; flat -4.0); runs/closure_views.rst
+top-holdshift-1,2026-12-22,top,sta,,,,,,,,"hold slack per endpoint at FF, end of the global-route stage against extraction (top-final-6): scan inputs fall by 13.1 ps at most (p99.9 10.6) and data behind tile outputs by 25.7 ps; hold cells on the worst path of each of 25,157 endpoints; runs/closure_clock_plan.rst"
+top-cts-7,2026-12-22,top,cts,30.2,,8.9,,,,,"tree stage on the third pass's placement with the corrected views: before repair -142.2/-90.9 ps; 2,719 hold buffers; top sinks 347.6-457.9 ps at SS and 217.2-301.5 ps at FF"
+top-cts-8,2026-12-22,top,cts,,,,,,,,tree stage with the builder's buffer distance at 40 um: top sinks 370.6-471.9 ps at SS; hold before repair -85.9 ps; not taken
+top-rd-1,2026-12-22,top,cts,,,,,,,,"repair_design trials on top-cts-7's tree: -max_wire_length 60 gave 8,639 buffers, 100 gave 2,918, -slew_margin 40 -cap_margin 40 gave 1,922 on 993 nets (taken, 9329654)"
+top-grt-8,2026-12-22,top,grt,-18.4,,-41.1,0,,,,"global-route stage with repair_design -max_wire_length 60 on top-cts-7: before repair -18.4/-41.1 ps, overflow 0; no progress in 10 minutes of repair (each buffer reroutes), stopped"
+tile-final-4,2026-12-22,tile,final,166.0,0.0,5.5,0,0,2220.7,15144,"tile outputs driven by BUFx4 with load budgets of 40 fF (25 fF regr_valid), 9a67d16: 58.6% utilization, about 28 min"
+make-signoff-3,2026-12-22,both,signoff,,,,,,,,clean clone of 6d56fea: stopped at top placement ([CRITICAL RSZ-2008] on set_max_fanout 24; removed in 0ef1199); restarted after 9329654 and stopped with the session at top synthesis
