@@ -92,6 +92,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set tile_clock_pins {}
+set tile_scan_pins {}
 while {[llength $nets]} {
   set net [lindex $nets end]
   set nets [lrange $nets 0 end-1]
@@ -100,11 +101,14 @@ while {[llength $nets]} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
-      set clock_pin [sta::find_pin "[string map {\\ {}} [$inst getName]]/CLK"]
-      if {$clock_pin eq "NULL" || $clock_pin eq ""} {
-        error "route: no clock pin on [$inst getName]"
+      set name [string map {\\ {}} [$inst getName]]
+      set clock_pin [sta::find_pin $name/CLK]
+      set scan_pin [sta::find_pin $name/SI]
+      if {$clock_pin in {NULL ""} || $scan_pin in {NULL ""}} {
+        error "route: no clock or scan pin on [$inst getName]"
       }
       lappend tile_clock_pins $clock_pin
+      lappend tile_scan_pins $scan_pin
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -115,13 +119,23 @@ while {[llength $nets]} {
   }
 }
 set tile_clock_pins [lsort -unique $tile_clock_pins]
+set tile_scan_pins [lsort -unique $tile_scan_pins]
 puts "route: [llength $tile_clock_pins] registers capture a tile output"
 if {![llength $tile_clock_pins]} {
   error "route: no register captures a tile output"
 }
+
+# Repair the tile-output paths, then the scan inputs of their registers
+# The clock uncertainty reaches every path into those registers, so in
+# make-signoff-4 their scan inputs got the data's 27 ps as well, the reset
+# synchronizer's hop into an entry register among them. The scan inputs wait
+# for the second repair, with the 14 ps of every other endpoint.
 set_clock_uncertainty -hold 21 $tile_clock_pins
+set_false_path -hold -to $tile_scan_pins
 repair_timing -hold -hold_margin 14
 unset_clock_uncertainty -hold $tile_clock_pins
+unset_path_exceptions -hold -to $tile_scan_pins
+repair_timing -hold -hold_margin 14
 file delete ${hold_spef}_slow.spef ${hold_spef}_fast.spef
 source [file join [file dirname [info script]] legalize.tcl]
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)

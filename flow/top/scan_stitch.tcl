@@ -33,9 +33,15 @@ foreach inst [$block getInsts] {
   if {[string match *meta* [$inst getName]]} continue
   if {[scan_clock_port [$inst findITerm CLK]] ne "clk"} continue
   if {![$inst isPlaced]} { error "scan_stitch: [$inst getName] is not placed" }
+  set gate ""
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [[$iterm getInst] getName]
+    }
+  }
   set box [$inst getBBox]
   lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-    [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName] $inst]
+    [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName] $inst $gate]
 }
 set count [llength $flops]
 if {$count < 8} { error "scan_stitch: only $count clk flops for 8 chains" }
@@ -47,21 +53,36 @@ set flops [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $flo
 for {set chain 0} {$chain < 8} {incr chain} {
   set slab [lrange $flops [expr {$chain * $count / 8}] [expr {($chain + 1) * $count / 8 - 1}]]
 
-  # order in columns
-  set xs [lmap flop $slab {lindex $flop 0}]
-  set ys [lmap flop $slab {lindex $flop 1}]
-  set x_low [tcl::mathfunc::min {*}$xs]
-  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_low)}]
-  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  set pitch [expr {sqrt(3.0 * $width * $height / [llength $slab])}]
-  set columns [expr {max(2, 2 * int(round($width / $pitch / 2.0)))}]
-  set keyed {}
-  foreach flop $slab {
-    lassign $flop x y name inst
-    set column [expr {min($columns - 1, int(($x - $x_low) * $columns / double($width)))}]
-    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $name $inst]
+  # Order each clock gate's flops in columns of their own
+  # A hop between two branches of the tree carries their skew, which changes
+  # sign between the corners. In the fourth pass the clk reset synchronizer,
+  # on the ungated branch 93 ps ahead of the hub's gated branch at FF, fed an
+  # entry register's scan input; hold repair put its delay cells on the
+  # reset's own net and setup fell to -66.3 ps at SS (make-signoff-4). The
+  # gated groups go first and the ungated flops last, so that every crossing
+  # runs from the later branch at FF to the earlier one.
+  set ordered {}
+  set gates [lsort -unique [lmap flop $slab {lindex $flop 4}]]
+  if {[lindex $gates 0] eq ""} {
+    set gates [concat [lrange $gates 1 end] [list ""]]
   }
-  set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
+  foreach gate $gates {
+    set group [lsearch -all -inline -exact -index 4 $slab $gate]
+    set xs [lmap flop $group {lindex $flop 0}]
+    set ys [lmap flop $group {lindex $flop 1}]
+    set x_low [tcl::mathfunc::min {*}$xs]
+    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_low)}]
+    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set pitch [expr {sqrt(3.0 * $width * $height / [llength $group])}]
+    set columns [expr {max(2, 2 * int(round($width / $pitch / 2.0)))}]
+    set keyed {}
+    foreach flop $group {
+      lassign $flop x y name inst
+      set column [expr {min($columns - 1, int(($x - $x_low) * $columns / double($width)))}]
+      lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $name $inst]
+    }
+    lappend ordered {*}[lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
+  }
 
   # find where the tile chain meets the port, behind the port buffers
   set port [$block findBTerm "scan_out\[$chain\]"]
@@ -92,6 +113,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set previous [scan_output_net $block $inst]
   }
   $tail connect $previous
-  puts [format "scan_stitch: chain %d from %s to scan_out\[%d\], %d top flops in %d columns" \
-    $chain $tile $chain [llength $ordered] $columns]
+  puts [format "scan_stitch: chain %d from %s to scan_out\[%d\], %d top flops behind %d clock gates and the ungated clock" \
+    $chain $tile $chain [llength $ordered] [llength [lsearch -all -inline -not -exact $gates ""]]]
 }
