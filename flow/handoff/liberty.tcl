@@ -1,0 +1,240 @@
+# Handoff timing models, one corner a session
+
+source [file join [file dirname [info script]] .. common asap7.tcl]
+set design $::env(HANDOFF_DESIGN)
+set corner $::env(HANDOFF_CORNER)
+set view $::env(HANDOFF_VIEW)
+set work $::env(HANDOFF_VIEW_WORK)
+set_thread_count $::env(HANDOFF_THREADS)
+
+# Read the kit, the tiles' view and the final database
+# Several corners in one session would give the fast model slow delays.
+read_kit_liberty $corner
+if {[info exists ::env(HANDOFF_TILE_VIEW)]} {
+  read_liberty -max $::env(HANDOFF_TILE_VIEW)_late.lib
+  read_liberty -min $::env(HANDOFF_TILE_VIEW)_early.lib
+}
+read_db $::env(HANDOFF_SOURCE)
+source $kit_dir/setRC.tcl
+read_spef $::env(HANDOFF_SPEF)
+
+# Read the constraints against the built tree
+# Both scan controls stay free, so the one model holds the shift paths too.
+# The views go without input drivers, since write_timing_model would add the
+# driver's delay to every arc.
+set ::clock_tree_built 1
+set ::scan_free 1
+set ::timing_view 1
+read_sdc_strict $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+
+# Keep the scan inputs' setup
+# The top's func SDC leaves it to shift, and the one model serves both modes.
+if {$design eq "dcg"} {
+  unset_path_exceptions -setup -from [get_ports {scan_in[*]}]
+}
+
+# Write the nominal model
+# This OpenROAD's write_timing_model sets the SDC's derates aside, writes the
+# latest arrival at every output, and adds the SDC's load on each output to
+# every load of its tables: with the tile's 40 fF the code outputs read about
+# 50 ps late at SS. The views correct all three from the measures below.
+write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $work.model.lib
+puts "liberty: nominal model $work.model.lib"
+
+# Correction measures
+# The views follow the tiles' views: a user's derates scale the arcs as they
+# scale a cell's, but no check, so each check grows by what the derates take
+# from its worst slack; the late view gets each output's latest nominal
+# arrival and the early view its earliest, clock by clock.
+proc worst_end {args} {
+  set ends [find_timing_paths {*}$args -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return ""
+  }
+  return [lindex $ends 0]
+}
+
+# Name each clock's pin on the model
+set clocks {}
+foreach clock [all_clocks] {
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1} {
+    error "liberty: clock [get_name $clock] has [llength $sources] sources, expected one port"
+  }
+  lappend clocks $clock [get_full_name [lindex $sources 0]]
+}
+set clock_ports [dict values $clocks]
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend inputs $port
+  }
+}
+set outputs [all_outputs]
+
+# Take the input slacks with the derates, then without
+# A worst path bounded by set_max_delay goes into the notes, since the model
+# holds a check against the clock pin and no such bound.
+set slacks [dict create]
+set bounded [dict create]
+foreach derated {1 0} {
+  if {!$derated} {
+    unset_timing_derate
+  }
+  foreach port $inputs {
+    set name [get_full_name $port]
+    foreach {clock pin} $clocks {
+      foreach rf {rise fall} {
+        foreach {check side} {hold_rising min setup_rising max} {
+          set end [worst_end -${rf}_from $port -to $clock -path_delay $side]
+          if {$end eq ""} {
+            continue
+          }
+          dict set slacks $derated $name $pin $check $rf [get_property $end slack]
+          if {$derated && [$end is_path_delay]} {
+            dict set bounded "$name [expr {$side eq "max" ? "setup" : "hold"}]" 1
+          }
+        }
+      }
+    }
+  }
+  puts "liberty: input slacks taken, derated $derated"
+}
+
+# Take the output arrivals without the derates, first as the model sees them
+# The model has no driver on its clock port; a user's driver slows the tree
+# inside, which the model's arcs must carry, less the driver's own delay,
+# which the user's timing adds to them.
+proc clock_load_arrival {port side} {
+  set found ""
+  set net [get_nets -quiet [get_full_name $port]]
+  if {![llength $net]} {
+    error "liberty: no net named after clock port [get_full_name $port]"
+  }
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set arrival [[$paths next] arrival]
+      if {$found eq "" || ($side eq "max" ? $arrival > $found : $arrival < $found)} {
+        set found $arrival
+      }
+    }
+    $paths finish
+  }
+  if {$found eq ""} {
+    error "liberty: no arrival at the loads of clock port [get_full_name $port]"
+  }
+  return [sta::time_sta_ui $found]
+}
+# Take the driver's delay as what it adds at the clock port's loads
+set arrivals [dict create]
+set undriven [dict create]
+foreach pin $clock_ports {
+  foreach side {min max} {
+    dict set undriven $pin $side [clock_load_arrival [get_ports $pin] $side]
+  }
+}
+foreach driver {none BUFx4_ASAP7_75t_L} {
+  if {$driver ne "none"} {
+    set_driving_cell -lib_cell $driver -pin Y [get_ports $clock_ports]
+  }
+  foreach port $outputs {
+    set name [get_full_name $port]
+    foreach {clock pin} $clocks {
+      set offset [dict create min 0.0 max 0.0]
+      if {$driver ne "none"} {
+        foreach side {min max} {
+          dict set offset $side [expr {[clock_load_arrival [get_ports $pin] $side] - [dict get $undriven $pin $side]}]
+        }
+      }
+      foreach rf {rise fall} {
+        foreach side {min max} {
+          set end [worst_end -from $clock -${rf}_to $port -path_delay $side]
+          if {$end eq ""} {
+            continue
+          }
+          set arrival [get_property [lindex [get_property $end points] end] arrival]
+          dict set arrivals $driver $name $pin $rf $side [expr {$arrival - [dict get $offset $side]}]
+          if {[$end is_path_delay]} {
+            dict set bounded "$name [expr {$side eq "max" ? "setup" : "hold"}]" 1
+          }
+        }
+      }
+    }
+  }
+  puts "liberty: output arrivals taken, clock driver $driver"
+}
+
+# Take each output's load
+# write_timing_model adds the SDC's load on the port to every load of its
+# tables, so each table's loads move up by it.
+set loads [dict create]
+foreach port $outputs {
+  set name [get_full_name $port]
+  sta::redirect_string_begin
+  report_net $name
+  set report [sta::redirect_string_end]
+  set load ""
+  foreach line [split $report \n] {
+    if {[regexp {^\s*(\S+) output port pin ([-0-9.]+)} $line -> pin value] && $pin eq $name} {
+      set load $value
+    }
+  }
+  if {$load eq ""} {
+    error "liberty: no port load of $name in report_net:\n$report"
+  }
+  dict set loads $name $load
+}
+
+# Write the corrections
+set stream [open $work.ocv w]
+foreach port $inputs {
+  set name [get_full_name $port]
+  foreach {clock pin} $clocks {
+    foreach rf {rise fall} {
+      foreach {check side} {hold_rising early setup_rising late} {
+        if {![dict exists $slacks 1 $name $pin $check $rf] || ![dict exists $slacks 0 $name $pin $check $rf]} {
+          continue
+        }
+        set derated [dict get $slacks 1 $name $pin $check $rf]
+        set nominal [dict get $slacks 0 $name $pin $check $rf]
+        puts $stream [format "%s %s %s %s %s %.5f" $side $name $pin $check $rf [expr {$nominal - $derated}]]
+      }
+    }
+  }
+}
+foreach port $outputs {
+  set name [get_full_name $port]
+  puts $stream [format "load %s %.5f" $name [dict get $loads $name]]
+  foreach {clock pin} $clocks {
+    foreach rf {rise fall} {
+      set keys [list none $name $pin $rf max]
+      if {![dict exists $arrivals {*}$keys]} {
+        continue
+      }
+      set model [dict get $arrivals {*}$keys]
+      foreach {side minmax} {late max early min} {
+        set keys [list BUFx4_ASAP7_75t_L $name $pin $rf $minmax]
+        if {[dict exists $arrivals {*}$keys]} {
+          puts $stream [format "%s %s %s rising_edge %s %.5f" $side $name $pin $rf [expr {[dict get $arrivals {*}$keys] - $model}]]
+        }
+      }
+    }
+  }
+}
+close $stream
+
+# Write the notes
+set stream [open $work.notes w]
+foreach key [lsort [dict keys $bounded]] {
+  lassign $key name check
+  puts $stream "unrepresented $name $check set_max_delay"
+}
+close $stream
+puts "liberty: [dict size $bounded] port checks bounded by set_max_delay in $work.notes"
+
+# Write the late and early views
+exec python3 [file dirname [info script]]/../../scripts/handoff_view_ocv.py --model $work.model.lib \
+  --corrections $work.ocv --late ${view}_late.lib --early ${view}_early.lib >@ stdout 2>@ stderr
+puts "liberty: ${view}_late.lib and ${view}_early.lib at $corner"
