@@ -117,3 +117,19 @@ Next for the tree:
 - the entry registers: a branch of their own from the hub gate's output,
   two levels shallower than the hub's, so that they are clocked no later
   than the tiles launch (at FF about 250 to 290 ps).
+
+Fourth pass
+-----------
+
+The fourth pass (runs/top_pass4.rst) put 2,795 hold cells in at the tree
+stage and 4,613 at global route, and ends with 7,308 in ``top-final-7``
+(11,115 in the third pass). Its ``clk`` registers still span 106.9 ps at SS
+in flat timing (370.0 to 476.9 ps), since its tree is the third pass's.
+The extra margin on the registers that capture a tile output reached their
+scan inputs too, and the reset synchronizer's scan hop into an entry
+register, across the two branches above, drew five hold cells onto the
+reset's net and broke setup by 98.9 ps. With the chains stitched one clock
+gate at a time and the extra margin kept off the scan inputs, the same
+placement's global route needs 2,018 hold cells instead of 4,613
+(``top-grt-10``, unrouted). The tree itself is unchanged, and the two items
+above are still the next step for it.

@@ -86,18 +86,24 @@ for whatever the pass below leaves.
 Result
 ------
 
-The fourth pass (``make-signoff-4``) carries these fixes; its figures are
-added here when it has been extracted and signed off.
+The fourth pass (``make-signoff-4``, ``top-signoff-9``) carries these fixes.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Third pass (``top-signoff-6``)
-     - Fourth pass
+     - Fourth pass (``top-signoff-9``)
    * - data pins over 320 ps at SS
      - 87 on 31 nets
-     - pending
+     - 1, the output port ``code[823]``
    * - worst data-pin slew at SS
      - 392.4 ps
-     - pending
+     - 352.5 ps
+   * - clock pins over 60 ps at TT
+     - 6
+     - 0
+
+The one pin left is a port of the top, driven from the code bank's port
+register across the east strip. It is left to the post-route ECO stage,
+which is still off.

@@ -79,3 +79,17 @@ top-rd-1,2026-12-22,top,cts,,,,,,,,"repair_design trials on top-cts-7's tree: -m
 top-grt-8,2026-12-22,top,grt,-18.4,,-41.1,0,,,,"global-route stage with repair_design -max_wire_length 60 on top-cts-7: before repair -18.4/-41.1 ps, overflow 0; no progress in 10 minutes of repair (each buffer reroutes), stopped"
 tile-final-4,2026-12-22,tile,final,166.0,0.0,5.5,0,0,2220.7,15144,"tile outputs driven by BUFx4 with load budgets of 40 fF (25 fF regr_valid), 9a67d16: 58.6% utilization, about 28 min"
 make-signoff-3,2026-12-22,both,signoff,,,,,,,,clean clone of 6d56fea: stopped at top placement ([CRITICAL RSZ-2008] on set_max_fanout 24; removed in 0ef1199); restarted after 9329654 and stopped with the session at top synthesis
+tile-final-5,2026-12-22,tile,final,166.0,0.0,5.5,0,0,2220.7,15144,make-signoff-4: clean clone of 9329654 on a new machine; the figures of tile-final-4; 28 min
+tile-signoff-9,2026-12-22,tile,signoff,166.0,0.0,5.5,,,2220.7,,"make-signoff-4: signoff run -j 4 on tile-final-5: SIGNOFF FAIL, 26 groups pass, record fails on power_mw 7.5367 against 7.1035 (BUFx4 outputs, 40 fF budgets)"
+tile-signoff-10,2026-12-22,tile,signoff,,,,,,,,"signoff run --only power,record --record -j 4 on tile-final-5: power_mw 7.53672 written to runs/signoff.csv"
+top-place-5,2026-12-22,top,place,81.6,0.0,11.8,,,7441,52168,"make-signoff-4: synthesis and placement, 29 min"
+top-cts-9,2026-12-22,top,cts,37.9,0.0,7.5,,,,,"make-signoff-4: before repair -13.3/-102.2; slew repair 1,818 buffers in 956 nets; 2,795 hold cells; top sinks 365.4-466.4 ps SS, 228.8-310.2 ps FF; 85 far sinks on 10 leaf buffers"
+top-grt-9,2026-12-22,top,grt,-66.3,-3001.2,-3.4,0,,,,"make-signoff-4: before repair -8.0/-35.4; 4,613 hold cells on 3,327 endpoints; setup lost to five hold cells on the clk reset synchronizer's output (its scan hop into an entry register)"
+top-route-6,2026-12-22,top,route,,,,,41,,,"make-signoff-4: 14 threads, 1 h 41 min, peak 29.5 GB; 23,347 ... 41 markers, 40 on M3 against a supply, one M2 short in u_accumulators"
+top-final-7,2026-12-22,top,final,-98.9,-6821.4,0.6,,,8398.2,61859,"make-signoff-4: 76 grid vias removed, 2 narrowed; 12.8% SLVT; 7,308 hold cells; picture runs/images/dcg_top_routed_pass4.png"
+top-signoff-9,2026-12-22,top,signoff,-98.9,-6821.4,0.6,,1,8398.2,61859,"make-signoff-4: signoff run -j 8, 65 min: SIGNOFF FAIL; 23 pass (clocks, ir, gatesim, drc on 231 of 1152 windows, power 153.45 mW, mutants); fails slack (setup -98.9 ps), electrical (1 pin, code[823] 352.5 ps), lvs and routing (one M2 short), levels (tile record), record"
+make-signoff-4,2026-12-22,both,signoff,-98.9,-6821.4,0.6,0,1,8398.2,61859,"clean clone of 9329654, every stage from the committed files, 5 h 30 min with CI and scratch runs beside it; flat timing func setup -99.4 ps SS, hold -6.7 ps FF; scan shift, reset, SLVT (12.8% top), utilization 58.6%, idle ratio 2.81% pass"
+top-place-6,2026-12-22,top,place,,,,,,,,scratch on 9329654 with scan chains stitched one clock gate at a time (70cdecb)
+top-cts-10,2026-12-22,top,cts,37.2,0.0,8.0,,,,,"scratch: before repair -14.6/-101.9; 2,609 hold cells"
+top-grt-10,2026-12-22,top,grt,-4.3,-31.6,3.8,0,,,,"scratch: before repair +6.3/-22.8 (TNS -208.6); 1,763 + 255 hold cells; clk setup +31.0 ps (reset synchronizer path); the stage's worst -4.3 ps is the flow-only scan_enable max_delay to the pclk register file; not routed"
+handoff-1,2026-12-22,tile,handoff,,,,,,,,"make handoff-tile and handoff-check-model-tile on tile-final-5: every port group at or under flat timing but hold at code[0], +6.9 ps SS and +3.7 ps FF (fails)"

@@ -31,7 +31,7 @@ dcg_tile,excepted_endpoints,0
 dcg_tile,exceptions,4
 dcg_tile,hold_slack_ns,0.0065
 dcg_tile,period_ns,1
-dcg_tile,power_mw,7.10349
+dcg_tile,power_mw,7.53672
 dcg_tile,setup_slack_ns,0.15244
 dcg_tile,synth_cells,14772
 dcg_tile,timed_endpoints,9070

@@ -10,33 +10,33 @@ pairs in the DAC's segment order. It is hardened on ASAP7 as a top level,
 `dcg`, that holds 16 copies of one hardened tile, `dcg_tile`, one for each
 phase.
 
-**The design is not signed off.** The tile is routed at 58.4% of its core and
-passes sign-off (SIGNOFF PASS, runs tile-signoff-5, -7 and -8,
-runs/tile_signoff.rst). `make signoff` has run from a clean checkout to GDS
-and both sign-off runs and every project check (make-signoff-2,
-runs/make_signoff.rst), with one restart after a fix to the top's grid-via
-stage (824b92a), which stopped on a case that this route was the first to
-show. It built the top's third pass (runs/top_pass3.rst, top-final-6):
-setup +8.5 ps at SS and hold +5.1 ps at FF by the tiles' views. The top's
-sign-off run (top-signoff-6) passes slack, ir, gate simulation, lvs,
-routing, drc (on the 231 of 1152 windows that the deck drew), mutants and
-power, and fails electrical (87 data pins
-over the 320 ps slew limit at SS, 392.4 ps the worst, most of them
-reduction entry registers driving a long scan hop), clocks (6 `pclk`
-pins over 60 ps at TT, 80.1 ps) and record (runs/signoff.csv still held
-the first pass's figures; the third pass's are now written there with the
-tool's `--record`); the code bank's clock leaves, the second
-pass's miss, now pass. Flat timing across the hierarchy misses hold at FF
-by 4.0 ps on five tile-to-hub paths; every other project check passes.
+**The design is not signed off.** `make signoff` ran end to end from a clean
+clone of 9329654 on a new machine, every stage rebuilt from the committed
+files (make-signoff-4, about 5 h 30 min, runs/top_pass4.rst). The tile
+passes 26 sign-off groups and failed only `record`, because its power rose
+from 7.10 to 7.54 mW with the new output drivers; the tool's `--record` has
+written the new figure (tile-signoff-9 and -10). The top's fourth pass
+(top-final-7) misses setup by 98.9 ps at SS: every failing path starts at
+the `clk` reset synchronizer and crosses five hold cells that hold repair put
+on its output for the synchronizer's scan hop into a reduction entry
+register on another branch of the tree. The fix (70cdecb: chains stitched
+one clock gate at a time, the extra hold margin for tile data kept off scan
+inputs) gives +31.0 ps at global route on the same placement and halves the
+hold cells (top-grt-10), and has not been routed yet. The top's sign-off
+run (top-signoff-9) passes 23 groups, among them clocks (the third pass's
+`pclk` miss), ir, gate simulation, drc on the 231 windows that it drew,
+power and mutants, and fails slack, electrical (one output port, `code[823]`,
+at 352.5 ps against 320; the third pass had 87 pins), lvs and routing (one
+M2 short in the accumulators), levels and record. Flat timing across the
+hierarchy also misses hold at FF by 6.7 ps on tile-to-hub paths, which the
+tiles' views read 7 ps better (runs/top_pass4.rst gives the cause). Scan
+shift, four-state reset, SLVT share, utilization and the idle ratio pass.
 signoff/pending lists every open item with its figure and cause.
-The flow at the head differs from the third pass's in two stages that have
-not been routed with the changes yet: the tree stage gives far clock sinks leaf buffers of
-their own (02a253c, for the `pclk` miss; 41 to 1 clock pins over 60 ps at
-SS at the tree stage, scratch run top-cts-6), and the post-route ECO stage,
-still off by default (`TOP_ECO=0`), repairs slews and keeps 15 ps of hold
-in hand on the extraction (8cb15c9, 1d0e374), for the electrical and flat
-hold misses; a scratch run of its repair on the second pass took the pins
-over the slew limit from 44 to 9 before its reroute (top-eco-1).
+
+`make handoff` (mk/handoff.mk) builds the hand-off views, but is not
+finished: on the tile its model check still reads hold at `code[0]` 6.9 ps
+better than flat timing, and it has not run on the top. No release is
+tagged, since no pass is signed off.
 
 The RTL is frozen at commit 25ec1fe. A later RTL change needs a reason from a
 report, a review or a failing test. Three have been made since, each with its
@@ -49,7 +49,7 @@ netlist is the one of 10417f2.
 
 ![Routed tile, 89.4 x 45.9 um, run tile-final-2](runs/images/dcg_tile_routed.png)
 
-![Routed top, third pass, 316.0 x 358.6 um, run top-final-6](runs/images/dcg_top_routed_pass3.png)
+![Routed top, fourth pass, 316.0 x 358.6 um, run top-final-7](runs/images/dcg_top_routed_pass4.png)
 
 ## Targets and results
 
@@ -62,24 +62,27 @@ top-final-6, sign-off run top-signoff-6 and the project checks of
 make-signoff-2), built by `make signoff` in a clean clone of 6ea0548 (the
 RTL of 3f4f8c5) with the grid-via stage of 824b92a; the second pass's
 figures are in runs/top_pass2.rst and the first's (top-final-1,
-top-signoff-1) in runs/top_signoff.rst.
+top-signoff-1) in runs/top_signoff.rst. The third pass's databases were
+lost with its machine; the fourth pass (make-signoff-4, top-final-7,
+top-signoff-9, runs/top_pass4.rst) is the latest, and its figures stand
+beside the third pass's in the rows that it changed.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 16 samples a cycle | 16.000 | bench `workload` (signoff `bench`) |
 | Latency, sample to code | at most 13 cycles | 8 | bench `workload` |
 | Compute clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps | routed and extracted: setup +152.4 ps at SS, hold +6.5 ps at FF, skew 24.0 ps at SS | tile-final-2, tile-signoff-5 (SIGNOFF PASS) |
-| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | third pass, routed and extracted: setup +8.5 ps at SS by the tiles' views (sign-off's slack passes at every mode and corner); flat across the hierarchy +8.5 ps. Second pass +13.4 ps, first -44.5 ps | top-final-6, top-signoff-6, metrics-flat-timing in make-signoff-2; top-final-5, top-final-1 |
-| Hold at SS and FF, 8 ps | no negative slack | tile +6.5 ps at FF; top +5.1 ps at FF by the tiles' views, -4.0 ps flat on five tile-to-hub paths (missed; the second pass read +9.8 and +0.5 ps) | tile-signoff-5, top-signoff-6, metrics-flat-timing in make-signoff-2 |
+| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | third pass, routed and extracted: setup +8.5 ps at SS by the tiles' views (sign-off's slack passes at every mode and corner); flat across the hierarchy +8.5 ps. Second pass +13.4 ps, first -44.5 ps  Fourth pass: setup -98.9 ps at SS (reset synchronizer through five hold cells; fix 70cdecb, +31.0 ps at global route in top-grt-10), flat -99.4 ps | top-final-6, top-signoff-6, metrics-flat-timing in make-signoff-2; top-final-5, top-final-1; top-final-7, top-signoff-9, make-signoff-4, top-grt-10 |
+| Hold at SS and FF, 8 ps | no negative slack | tile +6.5 ps at FF; top +5.1 ps at FF by the tiles' views, -4.0 ps flat on five tile-to-hub paths (missed; the second pass read +9.8 and +0.5 ps). Fourth pass: tile +5.5 ps at FF; top +0.6 ps by the views, -6.7 ps flat (missed) | tile-signoff-5, top-signoff-6, metrics-flat-timing in make-signoff-2; tile-final-5, top-final-7, make-signoff-4 |
 | Tile size | about 15,000 cells at `TAPS = 5` (ceiling 30,000) | 14,831 cells at synthesis, 15,177 routed | tile-synth-taps5, tile-final-2 |
-| Top's own size | about 45,000 cells (ceiling 90,000) | 44,457 cells at synthesis without buffers and ties (50,770 with them), 65,018 in the third pass's final top with 8,567 hold delay cells; the whole block 307,850 placed cells (plan, section Size) | top-synth-taps5, top-final-6 |
+| Top's own size | about 45,000 cells (ceiling 90,000) | 44,457 cells at synthesis without buffers and ties (50,770 with them), 65,018 in the third pass's final top with 8,567 hold delay cells; the whole block 307,850 placed cells (plan, section Size)  Fourth pass: 61,859 with 7,308 hold cells | top-synth-taps5, top-final-6, top-final-7 |
 | Tile utilization and outline | 58% routed, at most 4,180 um2 | 58.4% routed (core sized from the measured 4.3% growth), 89.4 x 45.9 um (4,104.6 um2) | tile-route-58, tile-final-2 |
 | Top outline | at most 115,000 um2, roughly square, channels at most 12 um | 316.0 x 358.6 um (113,308 um2, aspect 0.88), channels and strips 11.84 to 11.95 um | check-top-floorplan on top-place-3 |
 | Routing layers | tile M1 to M5, top M2 to M7, M8 and M9 power | held by the flow and checked | check-tile-floorplan, check-top-floorplan |
 | Global-route overflow and route markers | none | tile 0 and 0; top 0 overflow, 33 router markers after nine passes (31 on M3 against grid stacks, whose vias the grid-via stage removes or narrows, and 2 `Recheck` flags), third pass; sign-off's routing check passes, and drc on the 231 of 1152 windows that it drew | tile-final-2, top-grt-6, top-route-5, top-final-6, top-signoff-6 |
-| SLVT share | at most 32% of cells | tile 21.2%; top's own 11.4%; flat 19.1%, on the final databases | metrics-slvt in make-signoff-2 |
+| SLVT share | at most 32% of cells | tile 21.2%; top's own 11.4%; flat 19.1%, on the final databases  Fourth pass: top 12.8%, flat 19.5% | metrics-slvt in make-signoff-2 and make-signoff-4 |
 | Static IR drop | 0.5% tile, 2.5% top | tile 0.24% VDD, 0.26% VSS; top VDD 2.03%, VSS 2.03% in the third pass (the second read 2.45% and 2.02%, the first VSS 4.33% in a channel row under the tiles' grid halo) | tile-signoff-5, top-signoff-6 |
-| Idle power | at most 15% of full load | top 2.82% (200.63 mW full, 5.66 mW idle at TT, final netlist and extraction); tile alone 1.93% | metrics-idle-power in make-signoff-2, tile-route-1 |
+| Idle power | at most 15% of full load | top 2.82% (200.63 mW full, 5.66 mW idle at TT, final netlist and extraction); tile alone 1.93%  Fourth pass 2.81% (201.30 mW, 5.65 mW) | metrics-idle-power in make-signoff-2 and make-signoff-4, tile-route-1 |
 | Bench, coverage, mutants, gate simulation | sign-off's bars | pass at both levels, gate simulation on both final netlists | `make ci`, tile-signoff-8, top-signoff-6 |
 | Scan shift | every chain shifts every bit | tile 2 chains of 1,079 flops; top 9 chains, 41,885 flops; pass on both routed netlists | check-scan-shift in make-signoff-2 |
 | Reset, four-state | no control output unknown after reset | pass (`code_valid`, `code`, `pready`, `pslverr`, `scan_out`) | check-reset-x, in CI |
