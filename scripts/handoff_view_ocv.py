@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from view_ocv import block_end, shift_values  # noqa: E402
+from view_ocv import block_end, shift_loads, shift_values  # noqa: E402
 
 TABLES = {
     "setup_rising": {"rise_constraint": "rise", "fall_constraint": "fall"},
@@ -48,15 +48,6 @@ def read_corrections(path):
     if not corrections["late"] or not corrections["early"]:
         raise ViewError(f"no corrections in {path}")
     return corrections, loads
-
-
-# Move every load of a table up by the load that the model counted twice
-def shift_loads(group, load):
-    match = re.search(r'index_1\("([^"]*)"\)', group)
-    if not match:
-        raise ViewError("a clock-to-output table without loads")
-    moved = ",  ".join(f"{float(value) + load:.5f}" for value in match.group(1).split(","))
-    return group[:match.start(1)] + moved + group[match.end(1):]
 
 
 # Shift one timing group's tables by its corrections

@@ -32,11 +32,31 @@ def shift_values(group, delta):
     return group[:match.start(1)] + shifted + group[match.end(1):]
 
 
-def correct_timing(timing, pin, corrections, used):
+# Move every load of a table up by the load that the model counted twice
+def shift_loads(group, load):
+    match = re.search(r'index_1\("([^"]*)"\)', group)
+    if not match:
+        sys.exit("view_ocv: a clock-to-output table without loads")
+    moved = ",  ".join(f"{float(value) + load:.5f}" for value in match.group(1).split(","))
+    return group[:match.start(1)] + moved + group[match.end(1):]
+
+
+def correct_timing(timing, pin, corrections, loads, used):
     kind = re.search(r"timing_type : (\w+);", timing)
     if not kind or kind.group(1) not in GROUPS:
         return timing
     check = kind.group(1)
+    # write_timing_model adds the SDC's load on each output to every load of
+    # the output's tables, so that a view read at the top's own wire load
+    # gave the output's delay at the two loads together.
+    if check == "rising_edge":
+        if pin not in loads:
+            sys.exit(f"view_ocv: no load for output {pin}")
+        for table in ("cell_rise", "rise_transition", "cell_fall", "fall_transition"):
+            start = timing.find(f"{table}(")
+            if start >= 0:
+                end = block_end(timing, start)
+                timing = timing[:start] + shift_loads(timing[start:end], loads[pin]) + timing[end:]
     for table, rf in GROUPS[check].items():
         start = timing.find(f"{table}(")
         if start < 0:
@@ -63,9 +83,16 @@ def main():
 
     # Read the corrections
     corrections = {}
+    loads = {}
     with open(corrections_path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
+            if len(fields) == 3 and fields[0] == "load":
+                try:
+                    loads[fields[1]] = float(fields[2])
+                except ValueError:
+                    sys.exit(f"view_ocv: {corrections_path}:{number}: cannot parse '{line.rstrip()}'")
+                continue
             if len(fields) != 4 or fields[1] not in GROUPS or fields[2] not in ("rise", "fall"):
                 sys.exit(f"view_ocv: {corrections_path}:{number}: cannot parse '{line.rstrip()}'")
             corrections[(fields[0], fields[1], fields[2])] = float(fields[3])
@@ -88,7 +115,7 @@ def main():
             timing_end = block_end(pin_text, timing.start())
             corrected.append(pin_text[cursor:timing.start()])
             corrected.append(correct_timing(pin_text[timing.start():timing_end], match.group(1),
-                                            corrections, used))
+                                            corrections, loads, used))
             cursor = timing_end
         corrected.append(pin_text[cursor:])
         pieces.append(text[position:match.start()])
@@ -107,7 +134,7 @@ def main():
     earlier = sum(1 for key in used if key[1] == "rising_edge" and corrections[key] < 0)
     largest = max((abs(corrections[key]) for key in used), default=0.0)
     print(f"view_ocv: {len(used)} arcs corrected in {out_path}, {grown} checks grown, "
-          f"{earlier} outputs earlier, largest change {largest:.1f} ps")
+          f"{earlier} outputs earlier, largest change {largest:.1f} ps, loads of {len(loads)} outputs moved up")
 
 
 if __name__ == "__main__":

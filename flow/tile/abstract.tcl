@@ -113,6 +113,27 @@ if {$view eq "ff"} {
     }
   }
 }
+# write_timing_model adds the SDC's load on each output to every load of its
+# tables: with the 40 fF budget the code outputs read about 7 ps late into the
+# hub at FF, and so the views read the hub's hold paths better than flat
+# timing (closure record on the tiles' views). The loads go to the
+# correction, which moves each table's loads up by them.
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  sta::redirect_string_begin
+  report_net $name
+  set report [sta::redirect_string_end]
+  set load ""
+  foreach line [split $report \n] {
+    if {[regexp {^\s*(\S+) output port pin ([-0-9.]+)} $line -> pin value] && $pin eq $name} {
+      set load $value
+    }
+  }
+  if {$load eq ""} {
+    error "abstract: no port load of $name in report_net:\n$report"
+  }
+  puts $corrections [format "load %s %.5f" $name $load]
+}
 close $corrections
 exec python3 [file dirname [info script]]/../../scripts/view_ocv.py $views/dcg_tile_$view.model.lib \
   $views/dcg_tile_$view.ocv $views/dcg_tile_$view.lib >@ stdout 2>@ stderr
