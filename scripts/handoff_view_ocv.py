@@ -62,7 +62,7 @@ def correct_timing(timing, pin, side, corrections, loads, used, unmeasured):
     if check == "rising_edge":
         if pin not in loads:
             raise ViewError(f"no load for output {pin}")
-        for table in ("cell_rise", "rise_transition", "cell_fall", "fall_transition"):
+        for table in ("cell_rise", "cell_fall"):
             start = timing.find(f"{table}(")
             if start >= 0:
                 end = block_end(timing, start)

@@ -47,12 +47,15 @@ def correct_timing(timing, pin, corrections, loads, used):
         return timing
     check = kind.group(1)
     # write_timing_model adds the SDC's load on each output to every load of
-    # the output's tables, so that a view read at the top's own wire load
-    # gave the output's delay at the two loads together.
+    # the output's delay tables, so that a view read at the top's own wire
+    # load gave the output's delay at the two loads together. Its transition
+    # tables are right as written: on tile-final-5's code[0] at FF the model
+    # gave 195.4 ps at 2.88 fF, flat timing 193.3 ps at 40 fF, and the
+    # transition 66.7 ps at 46.08 fF, flat 64.6 ps at 40 fF.
     if check == "rising_edge":
         if pin not in loads:
             sys.exit(f"view_ocv: no load for output {pin}")
-        for table in ("cell_rise", "rise_transition", "cell_fall", "fall_transition"):
+        for table in ("cell_rise", "cell_fall"):
             start = timing.find(f"{table}(")
             if start >= 0:
                 end = block_end(timing, start)

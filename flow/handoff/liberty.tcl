@@ -37,8 +37,8 @@ if {$design eq "dcg"} {
 # Write the nominal model
 # This OpenROAD's write_timing_model sets the SDC's derates aside, writes the
 # latest arrival at every output, and adds the SDC's load on each output to
-# every load of its tables: with the tile's 40 fF the code outputs read about
-# 50 ps late at SS. The views correct all three from the measures below.
+# every load of its delay tables (not of its transition tables): with the
+# tile's 40 fF the code outputs read about 50 ps late at SS. The views correct all three from the measures below.
 write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $work.model.lib
 puts "liberty: nominal model $work.model.lib"
 
@@ -167,8 +167,8 @@ foreach driver {none BUFx4_ASAP7_75t_L} {
 }
 
 # Take each output's load
-# write_timing_model adds the SDC's load on the port to every load of its
-# tables, so each table's loads move up by it.
+# write_timing_model adds the SDC's load on the port to every load of its delay
+# tables, so each delay table's loads move up by it.
 set loads [dict create]
 foreach port $outputs {
   set name [get_full_name $port]

@@ -114,10 +114,11 @@ if {$view eq "ff"} {
   }
 }
 # write_timing_model adds the SDC's load on each output to every load of its
-# tables: with the 40 fF budget the code outputs read about 7 ps late into the
-# hub at FF, and so the views read the hub's hold paths better than flat
-# timing (closure record on the tiles' views). The loads go to the
-# correction, which moves each table's loads up by them.
+# delay tables: with the 40 fF budget a code output's delay read as at about
+# 80 fF (tile-final-5, code[0] at FF: 195.4 ps at 2.88 fF in the model, 193.3
+# ps at 40 fF flat), and the views read the tile-to-entry hold paths 7 ps
+# better than flat timing in the fourth pass. The loads go to the correction,
+# which moves each delay table's loads up by them.
 foreach port [all_outputs] {
   set name [get_full_name $port]
   sta::redirect_string_begin
