@@ -43,6 +43,21 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout input_pin} -digits 1 > $reports/flat_${mode}_$corner.setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout input_pin} -digits 1 > $reports/flat_${mode}_$corner.hold.rpt
+# List the 50 worst setup endpoints, one path each, for the review by group
+# (scripts/setup_groups.py)
+set worst [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -endpoint_path_count 1]
+set stream [open $reports/flat_${mode}_$corner.worst50.tsv w]
+puts $stream "slack_ps\tstartpoint\tendpoint\tstart_clock\tend_clock"
+foreach path $worst {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set start_clock [get_property $path startpoint_clock]
+  set end_clock [get_property $path endpoint_clock]
+  puts $stream [format "%.1f\t%s\t%s\t%s\t%s" [get_property $path slack] [get_full_name $start] [get_full_name $end] \
+    [expr {$start_clock eq "" ? "none" : [get_name $start_clock]}] [expr {$end_clock eq "" ? "none" : [get_name $end_clock]}]]
+}
+close $stream
+puts "flat_timing: [llength $worst] worst setup endpoints in $reports/flat_${mode}_$corner.worst50.tsv"
 set figures {}
 foreach {name side} {setup max hold min} {
   set worst [sta::worst_slack_cmd $side]

@@ -127,27 +127,41 @@ proc clock_load_arrival {port side} {
   }
   return [sta::time_sta_ui $found]
 }
+# Bring every arrival up to date
+# The path iterator reads arrivals as they stand, and only a search brings
+# them up to date: without this, the first output's offset was taken before
+# the driver was timed (handoff-1: code[0] read 7 ps late in both views and
+# failed the model check on hold).
+proc arrivals_now {} {
+  find_timing_paths -path_delay min_max -group_path_count 1 -endpoint_path_count 1
+}
 # Take the driver's delay as what it adds at the clock port's loads
 set arrivals [dict create]
 set undriven [dict create]
+arrivals_now
 foreach pin $clock_ports {
   foreach side {min max} {
     dict set undriven $pin $side [clock_load_arrival [get_ports $pin] $side]
   }
 }
 foreach driver {none BUFx4_ASAP7_75t_L} {
+  set offsets [dict create]
+  foreach pin $clock_ports {
+    dict set offsets $pin [dict create min 0.0 max 0.0]
+  }
   if {$driver ne "none"} {
     set_driving_cell -lib_cell $driver -pin Y [get_ports $clock_ports]
+    arrivals_now
+    foreach pin $clock_ports {
+      foreach side {min max} {
+        dict set offsets $pin $side [expr {[clock_load_arrival [get_ports $pin] $side] - [dict get $undriven $pin $side]}]
+      }
+    }
   }
   foreach port $outputs {
     set name [get_full_name $port]
     foreach {clock pin} $clocks {
-      set offset [dict create min 0.0 max 0.0]
-      if {$driver ne "none"} {
-        foreach side {min max} {
-          dict set offset $side [expr {[clock_load_arrival [get_ports $pin] $side] - [dict get $undriven $pin $side]}]
-        }
-      }
+      set offset [dict get $offsets $pin]
       foreach rf {rise fall} {
         foreach side {min max} {
           set end [worst_end -from $clock -${rf}_to $port -path_delay $side]
