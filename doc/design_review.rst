@@ -67,7 +67,8 @@ and the verification page lists what each run checks.
        those rows stacks: top VDD 2.45% (worst in the strip at the right
        edge) and VSS 2.02%, both under 2.5% (run ``top-signoff-2``); the
        third pass, built by ``make signoff``, reads VDD 2.03% and VSS 2.03%
-       (run ``top-signoff-6``)
+       (run ``top-signoff-6``), and the fifth VDD 2.20% and VSS 2.35% (run
+       ``top-signoff-10``)
    * - DR-6
      - A 96 x 48 um tile at 58% leaves 2,673 um2, and the routed tile would
        land at 64 to 74%.
@@ -79,7 +80,9 @@ and the verification page lists what each run checks.
        target, because the tile grew 4.3% from placement against the 15%
        allowed; the corrected core routes at 58.4% (run ``tile-route-58``,
        rebuilt in ``tile-final-2`` with the same figures and signed off in
-       ``tile-signoff-5``), and the second top pass is built on it
+       ``tile-signoff-5``), and the second top pass is built on it; with the
+       output drivers of the fourth pass the tile routes at 58.6%
+       (``tile-final-5``, rebuilt as ``tile-final-6`` in ``make-signoff-5``)
    * - DR-7
      - Tap 0 of phase 0 needs phase 15 of vector n-1, which the bank had
        overwritten.
@@ -119,7 +122,8 @@ and the verification page lists what each run checks.
      - ``clocks`` check of the sign-off run on the tile (10 of 10 items
        pass, run ``tile-signoff-1``); the 373 port registers lie within
        12.3 ps of the mean arrival at SS and 9.2 ps at FF after the tree (run
-       ``tile-route-1``)
+       ``tile-route-1``), and within 6.5 ps at SS and 7.3 ps at FF on
+       ``tile-final-6`` (the clock metrics of ``make-signoff-5``)
    * - DR-12
      - A sweep that never stops keeps every table clocked in idle, and one
        that stops with the accumulators can leave tables a pass behind.
@@ -133,7 +137,9 @@ and the verification page lists what each run checks.
        TT, ``metrics-idle-power`` on run ``top-final-1``); 2.82% on the second
        pass's (200.62 mW and 5.66 mW, on ``top-final-4``), and 2.82% on the
        third pass's (200.63 mW and 5.66 mW, ``make signoff`` run
-       ``make-signoff-2`` on ``top-final-6``)
+       ``make-signoff-2`` on ``top-final-6``), and 2.80% on the fifth
+       pass's (201.28 mW and 5.64 mW, ``make-signoff-5`` on
+       ``top-final-8``)
    * - DR-13
      - Adaptation runs with D = 20 and STEP = 7 and is disabled. The
        regressor gate closes at once, so no edge clears the history, and the

@@ -617,9 +617,19 @@ The exact file names are those of the manifest.
    * - ``*.lef``
      - abstract with the outline and the signal and supply pins
      - placement and chip routing
-   * - ``*_ss.lib``, ``*_tt.lib``, ``*_ff.lib``
-     - timing models at the SS, TT and FF corners
-     - the chip's timing, with the block as one cell
+   * - ``*_ss_late.lib``, ``*_ss_early.lib``, and the same at TT and FF
+     - timing models at the SS, TT and FF corners: the late model gives each
+       output its latest arrival and grows each input's setup check by what
+       the on-chip variation derates take from it, the early model gives each
+       output its earliest arrival and grows each hold check the same way
+     - the chip's timing, with the block as one cell: read the late model
+       with ``read_liberty -max`` and the early one with ``-min``; the chip's
+       derates scale their arcs as any cell's, and their checks already
+       carry what the derates take inside the block
+   * - ``*.notes``
+     - the port checks that the models do not represent (paths that end at a
+       ``set_max_delay``)
+     - time those checks on the netlist and the SPEF
    * - ``*.v``, without physical cells
      - gate netlist of the logic cells
      - gate-level simulation, equivalence and power
@@ -646,28 +656,29 @@ Open items
 The block is not signed off.
 The figures in this guide are those of the third pass, whose sign-off run
 ``top-signoff-6`` failed on slews, ``pclk`` clock slews and its record.
-The fourth pass (``make-signoff-4``, ``top-final-7``) has the same outline,
-pins and power grid, and its sign-off run ``top-signoff-9`` fails these:
+The fifth pass (``make-signoff-5``, ``top-final-8``) has the same outline,
+pins and power grid, and its sign-off run ``top-signoff-10`` fails these:
 
-* Slack, because setup misses by 98.9 ps at SS on 208 paths from the
-  ``clk`` reset synchronizer, which crosses five hold cells on its output.
-  The flow now stitches each scan chain within one clock gate's flops, and
-  on the same placement the global route then meets setup by 31.0 ps.
-* Electrical, because the output ``code[823]`` has a transition of 352.5 ps
-  at SS against 320 ps. Treat it as a slow output until a later pass
-  repairs it.
-* LVS and routing, because of one M2 short between two nets of the
-  accumulators.
+* Slack, because hold misses at FF by 20.1 ps, and at TT by 7.1 ps, on
+  nine scan hops and neighbouring registers inside the top, whose capture
+  clock comes from a leaf buffer at the end of a long branch wire. Setup is
+  met at every corner (+8.6 ps at SS), and no path across the block's ports
+  misses.
+* Electrical, because one buffer input inside the top reaches 324 ps at SS
+  against 320 ps. The output ports, ``code[823]`` among them, meet the
+  limit.
 
-Its clock pins all meet 60 ps at TT in both modes.
-Flat timing of the fourth pass misses hold at FF by 6.7 ps on eight paths
-from the tiles into the top, and the tiles' Liberty views read them 7 ps
-better. If you time the chip with the Liberty views, allow for that
-difference on the paths into the top.
+Its clock pins all meet 60 ps at TT in both modes, and LVS and routing
+pass.
+Flat timing of the fifth pass misses hold only on those nine paths; on the
+paths from the tiles into the top the tiles' Liberty views are now no
+better than flat timing, since their output delay tables take the load
+that the top gives them, without the tile SDC's 40 fF budget on top.
 
-``make handoff`` builds the views listed above, but its model check still
-finds the tile's model 6.9 ps optimistic on hold at ``code[0]``, and it has
-not yet run on the top. Use the top's model only with that in mind.
+``make handoff`` builds the views listed above. Its model check passes on
+the tile (every port group, both modes, SS and FF; outputs' hold within
+1.0 ps of flat timing), and it has not yet run on the top. Use the top's
+model only with that in mind.
 
 DRC ran on 231 of the block's 1,152 windows, and the other 921 were not
 checked.

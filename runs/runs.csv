@@ -93,3 +93,14 @@ top-place-6,2026-12-22,top,place,,,,,,,,scratch on 9329654 with scan chains stit
 top-cts-10,2026-12-22,top,cts,37.2,0.0,8.0,,,,,"scratch: before repair -14.6/-101.9; 2,609 hold cells"
 top-grt-10,2026-12-22,top,grt,-4.3,-31.6,3.8,0,,,,"scratch: before repair +6.3/-22.8 (TNS -208.6); 1,763 + 255 hold cells; clk setup +31.0 ps (reset synchronizer path); the stage's worst -4.3 ps is the flow-only scan_enable max_delay to the pclk register file; not routed"
 handoff-1,2026-12-22,tile,handoff,,,,,,,,"make handoff-tile and handoff-check-model-tile on tile-final-5: every port group at or under flat timing but hold at code[0], +6.9 ps SS and +3.7 ps FF (fails)"
+tile-final-6,2026-12-22,tile,final,166.0,0.0,5.5,0,0,2220.7,15144,"make-signoff-5: clean clone of 96ad32b on a new machine; the figures of tile-final-5; views with each output's delay tables read at the top's own load; 14 min"
+tile-signoff-11,2026-12-22,tile,signoff,166.0,0.0,5.5,,,2220.7,,"make-signoff-5: signoff run -j 4 on tile-final-6: SIGNOFF FAIL, 26 groups pass, drc stopped (klayout SIGTERM in one window) with a scratch ECO and the top's run on the machine"
+handoff-2,2026-12-22,tile,handoff,,,,,,,,"make handoff-tile and handoff-check-model-tile on tile-final-6 with the delay tables' loads moved: hold at code[0] still +6.9 ps SS, +3.7 ps FF (fails)"
+handoff-3,2026-12-22,tile,handoff,,,,,,,,"the same after 7ec8933 (arrivals brought up to date before the clock driver's offset): PASS, outputs' hold within +1.0 ps at SS and +0.5 ps at FF; handoff-faults-tile catches 6 of 6 bad inputs"
+top-place-7,2026-12-22,top,place,56.2,0.0,11.9,0,,7445.0,52145,make-signoff-5; hub routing usage 73% mean
+top-cts-11,2026-12-22,top,cts,19.1,0.0,7.8,,,,,"make-signoff-5: before repair -85.5 (flow-only scan_enable bound)/-87.3; 1,844 slew buffers in 1,013 nets; 2,912 hold cells"
+top-grt-11,2026-12-22,top,grt,5.0,0.0,-9.5,0,,,,"make-signoff-5: before repair -1.7/-25.2 (TNS -4,701.1); 5,318 + 301 hold cells; hold TNS -97.2 after the incremental route"
+top-route-7,2026-12-22,top,route,,,,,24,,,"make-signoff-5: 14 threads, 48 min, peak 29.5 GB; 24 markers, all on M3 against a supply"
+top-final-8,2026-12-22,top,final,8.6,0.0,-20.1,,0,8484.7,62984,"make-signoff-5: 44 grid vias removed, 0 markers; 12.6% SLVT; 8,180 hold cells"
+top-signoff-10,2026-12-22,top,signoff,8.6,0.0,-20.1,,,8484.7,,"make-signoff-5: SIGNOFF FAIL, 25 groups pass (lvs and routing now pass); fails slack (hold -20.1 ps FF on 9 endpoints), electrical (1 pin 324 ps), levels (tile run's drc stopped), record; power 154.12 mW"
+make-signoff-5,2026-12-22,both,signoff,8.6,0.0,-20.1,0,0,8484.7,62984,"clean clone of 96ad32b, every stage from the committed files, 2 h 30 min (started on 78ff68c, stopped after the tile and restarted on 96ad32b, which kept the tile; the detailed route took 48 min against 1 h 41 min in make-signoff-4); flat timing setup +8.6 ps SS, hold -20.1 ps FF; scan shift, reset, SLVT (12.6% top), utilization 58.6%, idle ratio 2.80% pass"

@@ -11,32 +11,31 @@ pairs in the DAC's segment order. It is hardened on ASAP7 as a top level,
 phase.
 
 **The design is not signed off.** `make signoff` ran end to end from a clean
-clone of 9329654 on a new machine, every stage rebuilt from the committed
-files (make-signoff-4, about 5 h 30 min, runs/top_pass4.rst). The tile
-passes 26 sign-off groups and failed only `record`, because its power rose
-from 7.10 to 7.54 mW with the new output drivers; the tool's `--record` has
-written the new figure (tile-signoff-9 and -10). The top's fourth pass
-(top-final-7) misses setup by 98.9 ps at SS: every failing path starts at
-the `clk` reset synchronizer and crosses five hold cells that hold repair put
-on its output for the synchronizer's scan hop into a reduction entry
-register on another branch of the tree. The fix (70cdecb: chains stitched
-one clock gate at a time, the extra hold margin for tile data kept off scan
-inputs) gives +31.0 ps at global route on the same placement and halves the
-hold cells (top-grt-10), and has not been routed yet. The top's sign-off
-run (top-signoff-9) passes 23 groups, among them clocks (the third pass's
-`pclk` miss), ir, gate simulation, drc on the 231 windows that it drew,
-power and mutants, and fails slack, electrical (one output port, `code[823]`,
-at 352.5 ps against 320; the third pass had 87 pins), lvs and routing (one
-M2 short in the accumulators), levels and record. Flat timing across the
-hierarchy also misses hold at FF by 6.7 ps on tile-to-hub paths, which the
-tiles' views read 7 ps better (runs/top_pass4.rst gives the cause). Scan
-shift, four-state reset, SLVT share, utilization and the idle ratio pass.
-signoff/pending lists every open item with its figure and cause.
+clone of 96ad32b on a new machine, every stage rebuilt from the committed
+files (make-signoff-5, about 2 h 30 min, runs/top_pass5.rst). The top's
+fifth pass (top-final-8) meets setup at every corner (+8.6 ps at SS; the
+fourth pass's -98.9 ps reset-synchronizer path is fixed by 70cdecb) and
+misses hold at FF by 20.1 ps on nine scan hops and neighbouring registers
+whose capture clock comes from a leaf buffer at the end of a long branch
+wire. Its sign-off run (top-signoff-10) passes 25 groups, among them lvs
+and routing (the fourth pass's M2 short is gone), clocks, ir, gate
+simulation, drc on the 231 windows that it drew, power and mutants, and
+fails slack (those hold misses), electrical (one buffer input at 324 ps
+against 320; the output ports now pass), levels (the tile's run in the same
+`make signoff` lost one drc window to SIGTERM with a scratch run beside it;
+tile-signoff-12 then passed all 27 groups on the same tile) and record.
+Flat timing across the hierarchy misses the same nine hold paths and
+nothing else: the tiles' views, whose output delay tables now take the
+top's own load rather than that load plus the tile SDC's 40 fF, read the
+tile-to-hub paths no better than flat timing. Scan shift, four-state reset,
+SLVT share, utilization and the idle ratio pass. signoff/pending lists every
+open item with its figure and cause.
 
-`make handoff` (mk/handoff.mk) builds the hand-off views, but is not
-finished: on the tile its model check still reads hold at `code[0]` 6.9 ps
-better than flat timing, and it has not run on the top. No release is
-tagged, since no pass is signed off.
+`make handoff` (mk/handoff.mk) builds the hand-off views. On the tile its
+model check passes every port group in both modes at SS and FF (handoff-3:
+outputs' hold within 1.0 ps of flat timing) and its six bad inputs are all
+caught; it has not yet run on the top. No release is tagged, since no pass
+is signed off.
 
 The RTL is frozen at commit 25ec1fe. A later RTL change needs a reason from a
 report, a review or a failing test. Three have been made since, each with its
@@ -49,7 +48,7 @@ netlist is the one of 10417f2.
 
 ![Routed tile, 89.4 x 45.9 um, run tile-final-2](runs/images/dcg_tile_routed.png)
 
-![Routed top, fourth pass, 316.0 x 358.6 um, run top-final-7](runs/images/dcg_top_routed_pass4.png)
+![Routed top, fifth pass, 316.0 x 358.6 um, run top-final-8](runs/images/dcg_top_routed_pass5.png)
 
 ## Targets and results
 
@@ -63,28 +62,29 @@ make-signoff-2), built by `make signoff` in a clean clone of 6ea0548 (the
 RTL of 3f4f8c5) with the grid-via stage of 824b92a; the second pass's
 figures are in runs/top_pass2.rst and the first's (top-final-1,
 top-signoff-1) in runs/top_signoff.rst. The third pass's databases were
-lost with its machine; the fourth pass (make-signoff-4, top-final-7,
-top-signoff-9, runs/top_pass4.rst) is the latest, and its figures stand
-beside the third pass's in the rows that it changed.
+lost with its machine, and so were the fourth's (make-signoff-4,
+top-final-7, top-signoff-9, runs/top_pass4.rst). The fifth pass
+(make-signoff-5, top-final-8, top-signoff-10, runs/top_pass5.rst) is the
+latest, and its figures lead the rows that it changed.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 16 samples a cycle | 16.000 | bench `workload` (signoff `bench`) |
 | Latency, sample to code | at most 13 cycles | 8 | bench `workload` |
 | Compute clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps | routed and extracted: setup +152.4 ps at SS, hold +6.5 ps at FF, skew 24.0 ps at SS | tile-final-2, tile-signoff-5 (SIGNOFF PASS) |
-| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | third pass, routed and extracted: setup +8.5 ps at SS by the tiles' views (sign-off's slack passes at every mode and corner); flat across the hierarchy +8.5 ps. Second pass +13.4 ps, first -44.5 ps  Fourth pass: setup -98.9 ps at SS (reset synchronizer through five hold cells; fix 70cdecb, +31.0 ps at global route in top-grt-10), flat -99.4 ps | top-final-6, top-signoff-6, metrics-flat-timing in make-signoff-2; top-final-5, top-final-1; top-final-7, top-signoff-9, make-signoff-4, top-grt-10 |
-| Hold at SS and FF, 8 ps | no negative slack | tile +6.5 ps at FF; top +5.1 ps at FF by the tiles' views, -4.0 ps flat on five tile-to-hub paths (missed; the second pass read +9.8 and +0.5 ps). Fourth pass: tile +5.5 ps at FF; top +0.6 ps by the views, -6.7 ps flat (missed) | tile-signoff-5, top-signoff-6, metrics-flat-timing in make-signoff-2; tile-final-5, top-final-7, make-signoff-4 |
+| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | fifth pass, routed and extracted: setup +8.6 ps at SS by the tiles' views and flat, sign-off's setup slack passes at every corner. Third pass: setup +8.5 ps at SS by the tiles' views (sign-off's slack passes at every mode and corner); flat across the hierarchy +8.5 ps. Second pass +13.4 ps, first -44.5 ps  Fourth pass: setup -98.9 ps at SS (reset synchronizer through five hold cells; fix 70cdecb, +31.0 ps at global route in top-grt-10), flat -99.4 ps | top-final-8, top-signoff-10, make-signoff-5; top-final-6, top-signoff-6, metrics-flat-timing in make-signoff-2; top-final-5, top-final-1; top-final-7, top-signoff-9, make-signoff-4, top-grt-10 |
+| Hold at SS and FF, 8 ps | no negative slack | fifth pass: tile +5.5 ps at FF; top -20.1 ps at FF by the views and flat on nine scan hops and neighbouring registers (missed), no tile-to-hub path missing flat. Third pass: tile +6.5 ps at FF; top +5.1 ps at FF by the tiles' views, -4.0 ps flat on five tile-to-hub paths (missed; the second pass read +9.8 and +0.5 ps). Fourth pass: tile +5.5 ps at FF; top +0.6 ps by the views, -6.7 ps flat (missed) | tile-final-6, top-signoff-10, make-signoff-5; tile-signoff-5, top-signoff-6, metrics-flat-timing in make-signoff-2; tile-final-5, top-final-7, make-signoff-4 |
 | Tile size | about 15,000 cells at `TAPS = 5` (ceiling 30,000) | 14,831 cells at synthesis, 15,177 routed | tile-synth-taps5, tile-final-2 |
-| Top's own size | about 45,000 cells (ceiling 90,000) | 44,457 cells at synthesis without buffers and ties (50,770 with them), 65,018 in the third pass's final top with 8,567 hold delay cells; the whole block 307,850 placed cells (plan, section Size)  Fourth pass: 61,859 with 7,308 hold cells | top-synth-taps5, top-final-6, top-final-7 |
+| Top's own size | about 45,000 cells (ceiling 90,000) | 44,457 cells at synthesis without buffers and ties (50,770 with them), 65,018 in the third pass's final top with 8,567 hold delay cells; the whole block 307,850 placed cells (plan, section Size)  Fourth pass: 61,859 with 7,308 hold cells. Fifth pass: 62,984 with 8,180 hold cells | top-synth-taps5, top-final-6, top-final-7, top-final-8 |
 | Tile utilization and outline | 58% routed, at most 4,180 um2 | 58.4% routed (core sized from the measured 4.3% growth), 89.4 x 45.9 um (4,104.6 um2) | tile-route-58, tile-final-2 |
 | Top outline | at most 115,000 um2, roughly square, channels at most 12 um | 316.0 x 358.6 um (113,308 um2, aspect 0.88), channels and strips 11.84 to 11.95 um | check-top-floorplan on top-place-3 |
 | Routing layers | tile M1 to M5, top M2 to M7, M8 and M9 power | held by the flow and checked | check-tile-floorplan, check-top-floorplan |
-| Global-route overflow and route markers | none | tile 0 and 0; top 0 overflow, 33 router markers after nine passes (31 on M3 against grid stacks, whose vias the grid-via stage removes or narrows, and 2 `Recheck` flags), third pass; sign-off's routing check passes, and drc on the 231 of 1152 windows that it drew | tile-final-2, top-grt-6, top-route-5, top-final-6, top-signoff-6 |
-| SLVT share | at most 32% of cells | tile 21.2%; top's own 11.4%; flat 19.1%, on the final databases  Fourth pass: top 12.8%, flat 19.5% | metrics-slvt in make-signoff-2 and make-signoff-4 |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.24% VDD, 0.26% VSS; top VDD 2.03%, VSS 2.03% in the third pass (the second read 2.45% and 2.02%, the first VSS 4.33% in a channel row under the tiles' grid halo) | tile-signoff-5, top-signoff-6 |
-| Idle power | at most 15% of full load | top 2.82% (200.63 mW full, 5.66 mW idle at TT, final netlist and extraction); tile alone 1.93%  Fourth pass 2.81% (201.30 mW, 5.65 mW) | metrics-idle-power in make-signoff-2 and make-signoff-4, tile-route-1 |
+| Global-route overflow and route markers | none | fifth pass: top 0 overflow, 24 router markers, all on M3 against grid stacks, 0 left after the grid-via stage; sign-off's lvs, routing and drc (231 windows) pass. Third pass: tile 0 and 0; top 0 overflow, 33 router markers after nine passes (31 on M3 against grid stacks, whose vias the grid-via stage removes or narrows, and 2 `Recheck` flags), third pass; sign-off's routing check passes, and drc on the 231 of 1152 windows that it drew | top-grt-11, top-route-7, top-final-8, top-signoff-10; tile-final-2, top-grt-6, top-route-5, top-final-6, top-signoff-6 |
+| SLVT share | at most 32% of cells | tile 21.2%; top's own 11.4%; flat 19.1%, on the final databases  Fourth pass: top 12.8%, flat 19.5%. Fifth pass: top 12.6%, flat 19.5% | metrics-slvt in make-signoff-2, -4 and -5 |
+| Static IR drop | 0.5% tile, 2.5% top | fifth pass: top VDD 2.20%, VSS 2.35%. Earlier: tile 0.24% VDD, 0.26% VSS; top VDD 2.03%, VSS 2.03% in the third pass (the second read 2.45% and 2.02%, the first VSS 4.33% in a channel row under the tiles' grid halo) | top-signoff-10; tile-signoff-5, top-signoff-6 |
+| Idle power | at most 15% of full load | top 2.82% (200.63 mW full, 5.66 mW idle at TT, final netlist and extraction); tile alone 1.93%  Fourth pass 2.81% (201.30 mW, 5.65 mW). Fifth pass 2.80% (201.28 mW, 5.64 mW) | metrics-idle-power in make-signoff-2, -4 and -5, tile-route-1 |
 | Bench, coverage, mutants, gate simulation | sign-off's bars | pass at both levels, gate simulation on both final netlists | `make ci`, tile-signoff-8, top-signoff-6 |
-| Scan shift | every chain shifts every bit | tile 2 chains of 1,079 flops; top 9 chains, 41,885 flops; pass on both routed netlists | check-scan-shift in make-signoff-2 |
+| Scan shift | every chain shifts every bit | tile 2 chains of 1,079 flops; top 9 chains, 41,885 flops; pass on both routed netlists | check-scan-shift in make-signoff-2, -4 and -5 |
 | Reset, four-state | no control output unknown after reset | pass (`code_valid`, `code`, `pready`, `pslverr`, `scan_out`) | check-reset-x, in CI |
 | Coverage | at least 90% of lines and branches | 100% of lines and branches at both levels | `make ci` (signoff `coverage`) |
 
