@@ -57,6 +57,8 @@ top-eco: top-route
 	$(call top_run_stage,$(TOP_BUILD)/5_eco.odb,rm -f $(TOP_ECO_SUMMARY) && \
 	  { $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_eco.log $(TOP_ROOT)/flow/top/eco.tcl || $(call top_route_accept,$(TOP_ECO_SUMMARY)); },\
 	  $(TOP_LATE_COMMON) $(TOP_BUILD)/5_route.spef.inputs $(TOP_ROOT)/flow/top/eco.tcl)
+	$(call top_run_stage,$(TOP_BUILD)/5_eco_vias.odb,PDN_VIAS_STAGE=eco $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_eco_vias.log $(TOP_ROOT)/flow/top/pdn_vias.tcl,\
+	  $(TOP_ROOT)/flow/common/asap7.tcl $(TOP_BUILD)/5_eco.odb.inputs $(TOP_ROOT)/flow/top/pdn_vias.tcl)
 
 # The .lyt names its LEFs relative to the DEF's folder; from anywhere else KLayout drops the vias with only a warning, so
 # any warning but its note on the DEF's units stops the stage.
@@ -65,7 +67,7 @@ top-eco: top-route
 # a first pass as long as the route's own), so at the top it costs about as much
 # as the route. The grid-via stage (5_vias) always runs.
 TOP_ECO ?= 0
-TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),5_eco.odb,5_vias.odb)
+TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),5_eco_vias.odb,5_vias.odb)
 
 top-final: $(if $(filter 1,$(TOP_ECO)),top-eco,top-route)
 	$(call top_run_stage,$(TOP_BUILD)/6_final.odb,TOP_FINAL_SOURCE=$(TOP_BUILD)/$(TOP_ROUTED) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log $(TOP_ROOT)/flow/top/final.tcl,\

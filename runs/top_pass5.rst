@@ -155,3 +155,59 @@ Project checks (``make signoff``)
 The flat hold misses are the views' own nine, so on this pass the views and
 flat timing agree on the paths that fail, and the views are pessimistic on
 the tile-to-hub paths (class 3).
+
+Post-route ECO on the fifth pass (scratch)
+------------------------------------------
+
+The ECO stage (``flow/top/eco.tcl``, ``TOP_ECO=1``) ran on a copy of
+``make-signoff-5``'s build, from the grid-via stage's database of
+``top-route-7``, on the committed flow of ``7ec8933`` (run ``top-eco-2``).
+Its first attempt was killed for memory (it had ``oom_score_adj`` 1000)
+while ``top-signoff-10``'s drc and power ran beside it; the second ran with
+only the tile's sign-off run beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Outcome
+   * - timing on the extraction of ``top-route-7``
+     - setup +8.6 ps at SS, hold -20.1 ps at FF (TNS -91.7 ps)
+   * - slew and capacitance repair, 10% in hand
+     - 21 nets over the flow's limits (the output ports at the flow's
+       250 ps, ``u_reduction/place10653/A`` at 324 ps), 7 buffers in 21
+       nets
+   * - hold repair, 15 ps in hand
+     - 796 endpoints, 989 hold cells
+   * - legalization and unrouting
+     - 996 cells added, resized or moved; 1,886 nets unrouted
+   * - detailed route, 8 threads, first session
+     - markers 2,883, 189, 146, 4, 1 by pass; 49 minutes; the router's own
+       via repair took out two grid vias on M3
+   * - second session, after that repair
+     - markers 2, 2; 37 minutes; peak 32.6 GB
+   * - grid-via stage on the ECO's database
+     - the two markers are one short between ``VDD`` and ``net23616`` (a
+       hold cell's output to ``g_entry[18].entry_pos[2]``'s scan input)
+       on M3 at (199.19, 219.49), 40 nm beside a grid stack under an M7
+       strap; no grid via lies under it, so nothing was removed
+   * - extraction and timing (``top-final-9``)
+     - setup +9.4 ps at SS, hold +11.5 ps at FF; 63,980 cells of the top's
+       own, 8,557.4 um2, 12.5% SLVT
+
+The router reroutes the whole die, not only the 1,886 nets: its track
+assignment ran over every net (``DRT-0184 Done with 321111 vertical wires
+in 12 frboxes and 239747 horizontal wires in 13 frboxes``, as in the full
+route), and its first pass worked every region for 28 minutes before it
+reported 2,883 markers. The second session, after the router's own via
+repair, went over the whole die again for 37 minutes with one marker in
+it. Each session therefore costs about as much as the route itself (48
+minutes at 14 threads in ``top-route-7``), and the stage took 1 h 47 min.
+
+The ECO stage's route ended with markers, and the flow stops there unless
+``TOP_ROUTE_ACCEPT_MARKERS=1``. In this scratch build the stage was
+accepted by writing its input record by hand, as that setting would have
+done (every net routed), and the records of the grid-via and extraction
+stages were rewritten for the new ``pdn_vias.tcl``, whose route stage works
+as before. ``mk/top_route.mk`` now runs the grid-via stage after the ECO
+(``5_eco_vias.odb``) as it does after the route.

@@ -15,14 +15,39 @@
 source [file join [file dirname [info script]] .. common asap7.tcl]
 set build $::env(TOP_BUILD)
 set reports $build/reports
+# The stage serves the route (5_route to 5_vias) and the post-route ECO, whose
+# own detailed route can leave such markers too (5_eco to 5_eco_vias).
+set stage [expr {[info exists ::env(PDN_VIAS_STAGE)] ? $::env(PDN_VIAS_STAGE) : "route"}]
+switch -- $stage {
+  route {
+    set source 5_route.odb
+    set report_names {5_route_drc.rpt}
+    set output 5_vias
+  }
+  eco {
+    set source 5_eco.odb
+    set report_names {5_eco_drc_after.rpt 5_eco_drc.rpt}
+    set output 5_eco_vias
+  }
+  default {
+    error "pdn_vias: unknown stage $stage"
+  }
+}
 
-read_db $build/5_route.odb
+read_db $build/$source
 set block [ord::get_db_block]
 
 # Read the router's markers
-set report $reports/5_route_drc.rpt
-if {![file exists $report]} {
-  error "pdn_vias: no marker report $report"
+# The ECO's second routing session, after its own via repair, writes the
+# later report; its first session's stands when there was none.
+set report ""
+foreach name $report_names {
+  if {[file exists $reports/$name] && ($report eq "" || [file mtime $reports/$name] > [file mtime $report])} {
+    set report $reports/$name
+  }
+}
+if {$report eq ""} {
+  error "pdn_vias: no marker report [join $report_names { or }] in $reports"
 }
 set markers {}
 set total 0
@@ -282,8 +307,8 @@ dict for {kind count} $kinds {
   puts "pdn_vias: $count of them $kind"
 }
 puts "pdn_vias: removed [dict size $remove] grid vias, kept $kept in [dict size $kept_stacks] stacks ($narrowed narrowed) with $kept_markers markers left; $unmatched markers had none"
-write_db $build/5_vias.odb
-set summary [open $reports/5_vias.summary w]
+write_db $build/$output.odb
+set summary [open $reports/$output.summary w]
 puts $summary "router_markers $total"
 puts $summary "supply_markers_m3 [llength $markers]"
 puts $summary "vias_removed [dict size $remove]"
