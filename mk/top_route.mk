@@ -62,11 +62,12 @@ top-eco: top-route
 
 # The .lyt names its LEFs relative to the DEF's folder; from anywhere else KLayout drops the vias with only a warning, so
 # any warning but its note on the DEF's units stops the stage.
-# The timing ECO is not part of the flow until it has run once: its detailed
-# route goes over the whole die again (on the routed tile, track assignment and
-# a first pass as long as the route's own), so at the top it costs about as much
-# as the route. The grid-via stage (5_vias) always runs.
-TOP_ECO ?= 0
+# The timing ECO is part of the flow: on the fifth pass it met the hold and
+# slew misses that the route left (scratch run top-eco-2, sign-off run
+# top-signoff-11). Its detailed route goes over the whole die in each of its
+# two sessions, about as long as the route's own, so it adds about 1 h 50 min;
+# TOP_ECO=0 stops at the grid-via stage (5_vias), which always runs.
+TOP_ECO ?= 1
 TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),5_eco_vias.odb,5_vias.odb)
 
 top-final: $(if $(filter 1,$(TOP_ECO)),top-eco,top-route)

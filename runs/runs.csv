@@ -104,3 +104,8 @@ top-route-7,2026-12-22,top,route,,,,,24,,,"make-signoff-5: 14 threads, 48 min, p
 top-final-8,2026-12-22,top,final,8.6,0.0,-20.1,,0,8484.7,62984,"make-signoff-5: 44 grid vias removed, 0 markers; 12.6% SLVT; 8,180 hold cells"
 top-signoff-10,2026-12-22,top,signoff,8.6,0.0,-20.1,,,8484.7,,"make-signoff-5: SIGNOFF FAIL, 25 groups pass (lvs and routing now pass); fails slack (hold -20.1 ps FF on 9 endpoints), electrical (1 pin 324 ps), levels (tile run's drc stopped), record; power 154.12 mW"
 make-signoff-5,2026-12-22,both,signoff,8.6,0.0,-20.1,0,0,8484.7,62984,"clean clone of 96ad32b, every stage from the committed files, 2 h 30 min (started on 78ff68c, stopped after the tile and restarted on 96ad32b, which kept the tile; the detailed route took 48 min against 1 h 41 min in make-signoff-4); flat timing setup +8.6 ps SS, hold -20.1 ps FF; scan shift, reset, SLVT (12.6% top), utilization 58.6%, idle ratio 2.80% pass"
+tile-signoff-12,2026-12-23,tile,signoff,166.0,0.0,5.5,,,2220.7,,"signoff run -j 4 on tile-final-6 in the ECO's scratch build (copy of make-signoff-5's): SIGNOFF PASS, 27 groups"
+top-eco-2,2026-12-23,top,eco,9.4,0.0,11.5,,2,,,"scratch on make-signoff-5's route (7ec8933's flow): 7 slew buffers, 989 hold cells, 1,886 nets rerouted; two route sessions over the whole die (49 + 37 min, 8 threads, peak 32.6 GB); one M3 short against VDD left in the router's report, not under a grid via; first attempt killed for memory beside top-signoff-10"
+top-final-9,2026-12-23,top,final,9.4,0.0,11.5,,,8557.4,63980,"scratch, from top-eco-2 through the grid-via stage (nothing to remove); 12.5% SLVT; flat timing all met: func setup +9.4 ps SS, hold +5.5 ps FF, shift hold +5.5 ps FF"
+top-signoff-11,2026-12-23,top,signoff,9.4,0.0,11.5,,,8557.4,,"signoff run -j 8 on top-final-9: SIGNOFF FAIL on record only (power 154.36 mW against 147.09); 28 groups pass, slack, electrical, lvs, routing, drc (231 windows), clocks and levels among them"
+top-signoff-12,2026-12-23,top,signoff,,,,,,,,"signoff run --only power,record --record -j 8 on top-final-9: power_mw written to runs/signoff.csv"

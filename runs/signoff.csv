@@ -13,7 +13,7 @@ dcg,exceptions,11
 dcg,hold_slack_ns,0.005066
 dcg,max_delays_ns,8
 dcg,period_ns,1
-dcg,power_mw,147.092
+dcg,power_mw,154.358
 dcg,setup_slack_ns,0.008517
 dcg,synth_cells,50770
 dcg,timed_endpoints,35688

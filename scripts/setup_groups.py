@@ -16,14 +16,15 @@ HEADER = ["slack_ps", "startpoint", "endpoint", "start_clock", "end_clock"]
 
 
 def where(name):
-    # A pin inside a tile has the tile's instance, the cell and the pin; a
-    # top-level pin only the cell and the pin; a port neither.
+    # A port has no hierarchy; a pin inside a tile starts with the tile's
+    # instance (g_phase[N].u_tile); any other pin is the top's own, whose
+    # first component names its unit (u_reduction, u_accumulators, ...).
     parts = name.split("/")
     if len(parts) == 1:
         return "port", name.split("[")[0]
-    if len(parts) == 2:
-        return "hub", parts[0].split(".")[0]
-    return "tile", parts[0].split(".")[0]
+    if parts[0].endswith("u_tile"):
+        return "tile", parts[1].split(".")[0] if len(parts) > 2 else parts[0]
+    return "hub", parts[0].split(".")[0]
 
 
 def group(start, end, start_clock, end_clock):
