@@ -657,22 +657,15 @@ The block is not signed off.
 The figures in this guide are those of the third pass, whose sign-off run
 ``top-signoff-6`` failed on slews, ``pclk`` clock slews and its record.
 The fifth pass (``make-signoff-5``, ``top-final-8``) has the same outline,
-pins and power grid, and its sign-off run ``top-signoff-10`` fails these:
+pins and power grid. Its post-route ECO, run as a scratch stage
+(``top-final-9``), meets hold and the slew limit, and the top's sign-off
+run on it (``top-signoff-11``) passes every group but record, whose power
+figure has since been renewed. Flat timing on it is met in both modes at
+every corner. Until one ``make signoff`` from a clean checkout gives
+SIGNOFF PASS, take the block as not signed off.
 
-* Slack, because hold misses at FF by 20.1 ps, and at TT by 7.1 ps, on
-  nine scan hops and neighbouring registers inside the top, whose capture
-  clock comes from a leaf buffer at the end of a long branch wire. Setup is
-  met at every corner (+8.6 ps at SS), and no path across the block's ports
-  misses.
-* Electrical, because one buffer input inside the top reaches 324 ps at SS
-  against 320 ps. The output ports, ``code[823]`` among them, meet the
-  limit.
-
-Its clock pins all meet 60 ps at TT in both modes, and LVS and routing
-pass.
-Flat timing of the fifth pass misses hold only on those nine paths; on the
-paths from the tiles into the top the tiles' Liberty views are now no
-better than flat timing, since their output delay tables take the load
+On the paths from the tiles into the top the tiles' Liberty views are now
+no better than flat timing, since their output delay tables take the load
 that the top gives them, without the tile SDC's 40 fF budget on top.
 
 ``make handoff`` builds the views listed above. Its model check passes on

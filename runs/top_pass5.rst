@@ -211,3 +211,95 @@ done (every net routed), and the records of the grid-via and extraction
 stages were rewritten for the new ``pdn_vias.tcl``, whose route stage works
 as before. ``mk/top_route.mk`` now runs the grid-via stage after the ECO
 (``5_eco_vias.odb``) as it does after the route.
+
+Sign-off of the ECO's result
+----------------------------
+
+``top-signoff-11`` (signoff 1.6d, -j 8, on ``top-final-9``, with the tile's
+``tile-signoff-12`` beside it in the same build) passes 28 groups and failed
+only record, on power (154.36 mW against the third pass's 147.09 mW):
+
+- slack at every mode and corner: setup +9.4 ps at SS
+  (``g_entry[54].entry_neg[3]`` to ``sum[5]``), hold +11.5 ps at FF (a
+  tile's ``regr_pos[47]`` into its entry register), +23.1 ps at TT and
+  +37.9 ps at SS;
+- electrical: no pin over 320 ps at any corner; the worst is ``code[18]``
+  at 309.9 ps at SS;
+- clocks: every clock pin under 60 ps at TT, port skew 45.3 ps at SS
+  against 50;
+- ir: VDD 2.20%, VSS 2.35%;
+- routing and lvs: no short, no open; drc on the 231 windows that it drew;
+- levels: the tile's run passed.
+
+The router's short between ``VDD`` and ``net23616`` at (199.19, 219.49)
+stands in the ECO's own marker report, and sign-off's routing and LVS
+trace find no short there. Which of the two is right has not been settled;
+the drc deck ran on 231 of 1,152 windows, and no window with that point
+was checked.
+
+``top-signoff-12`` (``--only power,record --record``) wrote the power
+figure to runs/signoff.csv, and a whole run, ``top-signoff-13``, then ran
+on the same databases (result in the run table).
+
+Flat timing on ``top-final-9`` (``make metrics-flat-timing`` in the same
+build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at TT
+     - Hold at FF
+   * - func
+     - +9.4 ps
+     - +14.4 ps
+     - +5.5 ps
+   * - shift
+     - +422.6 ps
+     - +14.4 ps
+     - +5.5 ps
+
+The project's other checks (scan shift, four-state reset, SLVT, utilization,
+idle ratio) were not run again on ``top-final-9``; they passed on
+``top-final-8``, which differs by 996 ECO cells.
+
+Setup margin (class 5)
+----------------------
+
+``scripts/setup_groups.py`` on flat timing's 50 worst setup endpoints of
+each path group at SS (func, ``top-final-9``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Paths
+     - Worst
+     - Units
+   * - inside the hub (``clk``)
+     - 48
+     - +9.4 ps
+     - reset synchronizer to the reduction's increment registers (40, from
+       +66.3 ps), the reduction's entry registers to its adders (8)
+   * - input ports to the hub
+     - 21
+     - +90.1 ps
+     - APB address to the register file, error signs
+   * - crossings
+     - 48
+     - +422.6 ps
+     - ``clk`` end to ``prdata``, register file to accumulators
+   * - hub to output ports
+     - 33
+     - +5,368.4 ps
+     - register file to ``prdata``
+
+Only two paths lie within 30 ps of the limit, both from
+``g_entry[54].entry_neg[3]`` into its adder's sum (+9.4 and +19.5 ps). The
+entry register (``SDFHx1``, 97.8 ps from clock to ``QN`` at SS) drives three
+``BUFx3`` wire buffers and a placement buffer, 142.8 ps in all, before its
+first ``XNOR2``: the register sits by the tile whose output it captures, and
+its adder in the hub. The limit is that distance; no fix for it is in this
+pass (a reduction register placed by its adder, or a stronger driver, would
+move the hold margin of the tile-to-entry path instead).

@@ -10,26 +10,27 @@ pairs in the DAC's segment order. It is hardened on ASAP7 as a top level,
 `dcg`, that holds 16 copies of one hardened tile, `dcg_tile`, one for each
 phase.
 
-**The design is not signed off.** `make signoff` ran end to end from a clean
-clone of 96ad32b on a new machine, every stage rebuilt from the committed
-files (make-signoff-5, about 2 h 30 min, runs/top_pass5.rst). The top's
-fifth pass (top-final-8) meets setup at every corner (+8.6 ps at SS; the
-fourth pass's -98.9 ps reset-synchronizer path is fixed by 70cdecb) and
-misses hold at FF by 20.1 ps on nine scan hops and neighbouring registers
-whose capture clock comes from a leaf buffer at the end of a long branch
-wire. Its sign-off run (top-signoff-10) passes 25 groups, among them lvs
-and routing (the fourth pass's M2 short is gone), clocks, ir, gate
-simulation, drc on the 231 windows that it drew, power and mutants, and
-fails slack (those hold misses), electrical (one buffer input at 324 ps
-against 320; the output ports now pass), levels (the tile's run in the same
-`make signoff` lost one drc window to SIGTERM with a scratch run beside it;
-tile-signoff-12 then passed all 27 groups on the same tile) and record.
-Flat timing across the hierarchy misses the same nine hold paths and
-nothing else: the tiles' views, whose output delay tables now take the
-top's own load rather than that load plus the tile SDC's 40 fF, read the
-tile-to-hub paths no better than flat timing. Scan shift, four-state reset,
-SLVT share, utilization and the idle ratio pass. signoff/pending lists every
-open item with its figure and cause.
+**The design is not signed off by one `make signoff` yet.** `make signoff`
+ran end to end from a clean clone of 96ad32b on a new machine, every stage
+rebuilt from the committed files (make-signoff-5, about 2 h 30 min,
+runs/top_pass5.rst). Its fifth top pass (top-final-8) met setup at every
+corner (+8.6 ps at SS) and missed hold at FF by 20.1 ps on nine scan hops,
+and one buffer input reached 324 ps; its sign-off run (top-signoff-10)
+passed 25 groups, lvs and routing among them. The post-route ECO stage,
+then still off in `make signoff`, ran on that route as a scratch stage
+(top-eco-2): 989 hold cells and 7 slew buffers, and a detailed route that
+went over the whole die twice (1 h 47 min). On its result (top-final-9)
+the top's sign-off run passes 28 groups, among them slack at every mode
+and corner (setup +9.4 ps at SS, hold +11.5 ps at FF), electrical, clocks,
+lvs, routing, drc on the 231 windows that it drew, ir, power, gate
+simulation, mutants and levels, and failed only record, on power
+(top-signoff-11); the tool's `--record` then wrote the new power
+(top-signoff-12). Flat timing across the hierarchy is met on it in both
+modes at every corner (hold +5.5 ps at FF). The tile passes all 27 groups
+(tile-signoff-12). The ECO's own router report keeps one M3 short against
+VDD that sign-off's routing and LVS do not see. `TOP_ECO` is now on by
+default, so the next `make signoff` from a clean checkout runs this flow
+whole; until it gives SIGNOFF PASS, signoff/pending keeps the top open.
 
 `make handoff` (mk/handoff.mk) builds the hand-off views. On the tile its
 model check passes every port group in both modes at SS and FF (handoff-3:
@@ -48,7 +49,7 @@ netlist is the one of 10417f2.
 
 ![Routed tile, 89.4 x 45.9 um, run tile-final-2](runs/images/dcg_tile_routed.png)
 
-![Routed top, fifth pass, 316.0 x 358.6 um, run top-final-8](runs/images/dcg_top_routed_pass5.png)
+![Routed top, fifth pass after the post-route ECO, 316.0 x 358.6 um, run top-final-9](runs/images/dcg_top_routed_pass5_eco.png)
 
 ## Targets and results
 
@@ -72,10 +73,10 @@ latest, and its figures lead the rows that it changed.
 | Throughput | 16 samples a cycle | 16.000 | bench `workload` (signoff `bench`) |
 | Latency, sample to code | at most 13 cycles | 8 | bench `workload` |
 | Compute clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps | routed and extracted: setup +152.4 ps at SS, hold +6.5 ps at FF, skew 24.0 ps at SS | tile-final-2, tile-signoff-5 (SIGNOFF PASS) |
-| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | fifth pass, routed and extracted: setup +8.6 ps at SS by the tiles' views and flat, sign-off's setup slack passes at every corner. Third pass: setup +8.5 ps at SS by the tiles' views (sign-off's slack passes at every mode and corner); flat across the hierarchy +8.5 ps. Second pass +13.4 ps, first -44.5 ps  Fourth pass: setup -98.9 ps at SS (reset synchronizer through five hold cells; fix 70cdecb, +31.0 ps at global route in top-grt-10), flat -99.4 ps | top-final-8, top-signoff-10, make-signoff-5; top-final-6, top-signoff-6, metrics-flat-timing in make-signoff-2; top-final-5, top-final-1; top-final-7, top-signoff-9, make-signoff-4, top-grt-10 |
-| Hold at SS and FF, 8 ps | no negative slack | fifth pass: tile +5.5 ps at FF; top -20.1 ps at FF by the views and flat on nine scan hops and neighbouring registers (missed), no tile-to-hub path missing flat. Third pass: tile +6.5 ps at FF; top +5.1 ps at FF by the tiles' views, -4.0 ps flat on five tile-to-hub paths (missed; the second pass read +9.8 and +0.5 ps). Fourth pass: tile +5.5 ps at FF; top +0.6 ps by the views, -6.7 ps flat (missed) | tile-final-6, top-signoff-10, make-signoff-5; tile-signoff-5, top-signoff-6, metrics-flat-timing in make-signoff-2; tile-final-5, top-final-7, make-signoff-4 |
+| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | fifth pass with the ECO, routed and extracted: setup +9.4 ps at SS by the tiles' views and flat, sign-off's slack passes at every mode and corner (top-final-9, top-signoff-11); without the ECO +8.6 ps. Third pass: setup +8.5 ps at SS by the tiles' views (sign-off's slack passes at every mode and corner); flat across the hierarchy +8.5 ps. Second pass +13.4 ps, first -44.5 ps  Fourth pass: setup -98.9 ps at SS (reset synchronizer through five hold cells; fix 70cdecb, +31.0 ps at global route in top-grt-10), flat -99.4 ps | top-final-9, top-signoff-11, top-final-8, top-signoff-10, make-signoff-5; top-final-6, top-signoff-6, metrics-flat-timing in make-signoff-2; top-final-5, top-final-1; top-final-7, top-signoff-9, make-signoff-4, top-grt-10 |
+| Hold at SS and FF, 8 ps | no negative slack | fifth pass with the ECO: tile +5.5 ps at FF; top +11.5 ps at FF by the views, +5.5 ps flat (top-final-9); without the ECO -20.1 ps on nine scan hops (top-final-8). Third pass: tile +6.5 ps at FF; top +5.1 ps at FF by the tiles' views, -4.0 ps flat on five tile-to-hub paths (missed; the second pass read +9.8 and +0.5 ps). Fourth pass: tile +5.5 ps at FF; top +0.6 ps by the views, -6.7 ps flat (missed) | tile-final-6, top-signoff-11, metrics-flat-timing on top-final-9, top-signoff-10, make-signoff-5; tile-signoff-5, top-signoff-6, metrics-flat-timing in make-signoff-2; tile-final-5, top-final-7, make-signoff-4 |
 | Tile size | about 15,000 cells at `TAPS = 5` (ceiling 30,000) | 14,831 cells at synthesis, 15,177 routed | tile-synth-taps5, tile-final-2 |
-| Top's own size | about 45,000 cells (ceiling 90,000) | 44,457 cells at synthesis without buffers and ties (50,770 with them), 65,018 in the third pass's final top with 8,567 hold delay cells; the whole block 307,850 placed cells (plan, section Size)  Fourth pass: 61,859 with 7,308 hold cells. Fifth pass: 62,984 with 8,180 hold cells | top-synth-taps5, top-final-6, top-final-7, top-final-8 |
+| Top's own size | about 45,000 cells (ceiling 90,000) | 44,457 cells at synthesis without buffers and ties (50,770 with them), 65,018 in the third pass's final top with 8,567 hold delay cells; the whole block 307,850 placed cells (plan, section Size)  Fourth pass: 61,859 with 7,308 hold cells. Fifth pass: 62,984 with 8,180 hold cells, 63,980 after the ECO's 989 | top-synth-taps5, top-final-6, top-final-7, top-final-8, top-final-9 |
 | Tile utilization and outline | 58% routed, at most 4,180 um2 | 58.4% routed (core sized from the measured 4.3% growth), 89.4 x 45.9 um (4,104.6 um2) | tile-route-58, tile-final-2 |
 | Top outline | at most 115,000 um2, roughly square, channels at most 12 um | 316.0 x 358.6 um (113,308 um2, aspect 0.88), channels and strips 11.84 to 11.95 um | check-top-floorplan on top-place-3 |
 | Routing layers | tile M1 to M5, top M2 to M7, M8 and M9 power | held by the flow and checked | check-tile-floorplan, check-top-floorplan |
@@ -103,7 +104,7 @@ needs it and writes none of its checks.
 | `make tile-place`, `make tile-abstract` | the tile through placement, and its LEF and Liberty views |
 | `make tile-final` | the tile's clock tree, routing, GDS and views from the routed database |
 | `signoff run signoff/dcg_tile.toml` | the tile's whole sign-off run, on the routed tile |
-| `make top-place`, `make top-final` | the top through placement on the tile's views, and on to its clock tree, routing, ECO (with `TOP_ECO=1`), extraction and GDS |
+| `make top-place`, `make top-final` | the top through placement on the tile's views, and on to its clock tree, routing, post-route ECO (left out with `TOP_ECO=0`), extraction and GDS |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and every project check below |
 | `make check-scan-shift`, `make check-reset-x` | scan shift through every chain of both routed netlists; the four-state reset run |
 | `make metrics-flat-timing`, `metrics-clock`, `metrics-slvt`, `metrics-utilization`, `metrics-idle-power` | flat timing, clock arrival across the hierarchy, SLVT share, utilization and the idle power ratio, on the final databases |
