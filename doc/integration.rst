@@ -659,8 +659,8 @@ The figures in this guide are those of the third pass, whose sign-off run
 The fifth pass (``make-signoff-5``, ``top-final-8``) has the same outline,
 pins and power grid. Its post-route ECO, run as a scratch stage
 (``top-final-9``), meets hold and the slew limit, and the top's sign-off
-run on it (``top-signoff-11``) passes every group but record, whose power
-figure has since been renewed. Flat timing on it is met in both modes at
+run on it passes every group (``top-signoff-13``, after the power figure
+was renewed). Flat timing on it is met in both modes at
 every corner. Until one ``make signoff`` from a clean checkout gives
 SIGNOFF PASS, take the block as not signed off.
 

@@ -109,3 +109,4 @@ top-eco-2,2026-12-23,top,eco,9.4,0.0,11.5,,2,,,"scratch on make-signoff-5's rout
 top-final-9,2026-12-23,top,final,9.4,0.0,11.5,,,8557.4,63980,"scratch, from top-eco-2 through the grid-via stage (nothing to remove); 12.5% SLVT; flat timing all met: func setup +9.4 ps SS, hold +5.5 ps FF, shift hold +5.5 ps FF"
 top-signoff-11,2026-12-23,top,signoff,9.4,0.0,11.5,,,8557.4,,"signoff run -j 8 on top-final-9: SIGNOFF FAIL on record only (power 154.36 mW against 147.09); 28 groups pass, slack, electrical, lvs, routing, drc (231 windows), clocks and levels among them"
 top-signoff-12,2026-12-23,top,signoff,,,,,,,,"signoff run --only power,record --record -j 8 on top-final-9: power_mw written to runs/signoff.csv"
+top-signoff-13,2026-12-23,top,signoff,9.4,0.0,11.5,,,8557.4,,"signoff run -j 8 on top-final-9 after the power record: SIGNOFF PASS dcg, 29 groups pass (record included); 47 min"

@@ -238,8 +238,10 @@ the drc deck ran on 231 of 1,152 windows, and no window with that point
 was checked.
 
 ``top-signoff-12`` (``--only power,record --record``) wrote the power
-figure to runs/signoff.csv, and a whole run, ``top-signoff-13``, then ran
-on the same databases (result in the run table).
+figure to runs/signoff.csv, and the whole run ``top-signoff-13`` on the same
+databases then gave ``SIGNOFF PASS dcg``: 29 groups pass, record included.
+The databases are a scratch build, not one ``make signoff`` of a clean
+checkout (above), so the top stays on the pending list.
 
 Flat timing on ``top-final-9`` (``make metrics-flat-timing`` in the same
 build):

@@ -25,7 +25,8 @@ and corner (setup +9.4 ps at SS, hold +11.5 ps at FF), electrical, clocks,
 lvs, routing, drc on the 231 windows that it drew, ir, power, gate
 simulation, mutants and levels, and failed only record, on power
 (top-signoff-11); the tool's `--record` then wrote the new power
-(top-signoff-12). Flat timing across the hierarchy is met on it in both
+(top-signoff-12), and the whole run on the same databases gives
+`SIGNOFF PASS dcg` (top-signoff-13). Flat timing across the hierarchy is met on it in both
 modes at every corner (hold +5.5 ps at FF). The tile passes all 27 groups
 (tile-signoff-12). The ECO's own router report keeps one M3 short against
 VDD that sign-off's routing and LVS do not see. `TOP_ECO` is now on by
