@@ -110,3 +110,5 @@ top-final-9,2026-12-23,top,final,9.4,0.0,11.5,,,8557.4,63980,"scratch, from top-
 top-signoff-11,2026-12-23,top,signoff,9.4,0.0,11.5,,,8557.4,,"signoff run -j 8 on top-final-9: SIGNOFF FAIL on record only (power 154.36 mW against 147.09); 28 groups pass, slack, electrical, lvs, routing, drc (231 windows), clocks and levels among them"
 top-signoff-12,2026-12-23,top,signoff,,,,,,,,"signoff run --only power,record --record -j 8 on top-final-9: power_mw written to runs/signoff.csv"
 top-signoff-13,2026-12-23,top,signoff,9.4,0.0,11.5,,,8557.4,,"signoff run -j 8 on top-final-9 after the power record: SIGNOFF PASS dcg, 29 groups pass (record included); 47 min"
+handoff-4,2026-12-23,both,handoff,,,,,,,,"first make handoff-top on top-final-9 (scratch, fifth pass after its ECO) and tile-final-6: top model session stopped on STA-0231 (scan_out[8]'s net named otherwise); after that fix the top model check failed on 3,513 port checks: outputs' hold +1.7 to +2.2 ps optimistic (clock driver's delay read at the design's loads), scan_out hold up to +22.3 ps (no correction: func cuts its setup)"
+handoff-5,2026-12-23,both,handoff,,,,,,,,"the same databases after the driver's delay is taken at the model's pin and scan_out's setup exception lifted in the model session: check-pins PASS at both levels, model checks PASS at both levels (every output group +0.0 ps on hold), handoff-faults 11 of 11 caught; top models 1,445 s at 2 threads"

@@ -36,12 +36,16 @@ def describe(design, name, build, rules):
         return "netlist", "-", database, "write_verilog without fill, decap and taps"
     if name == f"{design}_lvs.v":
         return "lvs netlist", "-", database, "write_verilog -include_pwr_gnd"
-    match = re.fullmatch(rf"{re.escape(design)}_(ss|tt|ff)\.lib", name)
+    match = re.fullmatch(rf"{re.escape(design)}_(ss|tt|ff)_(late|early)\.lib", name)
     if match:
+        corner, side = match.groups()
         source = f"{database} {build}/6_final.spef"
         if design == "dcg":
-            source += f" dcg_tile/dcg_tile_{match.group(1)}.lib"
-        return "liberty", match.group(1).upper(), source, "write_timing_model"
+            source += f" dcg_tile/dcg_tile_{corner}_late.lib dcg_tile/dcg_tile_{corner}_early.lib"
+        return (f"liberty, {side}", corner.upper(), source,
+                "write_timing_model, checks and output arrivals moved by the OCV derates (handoff_view_ocv.py)")
+    if name == f"{design}.notes":
+        return "notes", "SS TT FF", f"{database} {build}/6_final.spef", "port checks that the models leave out"
     match = re.fullmatch(rf"{re.escape(design)}_rc(\d+)\.spef", name)
     if match:
         source = f"{build}/6_final.spef" if match.group(1) == "0" else database

@@ -5,6 +5,7 @@ set design $::env(HANDOFF_DESIGN)
 set corner $::env(HANDOFF_CORNER)
 set view $::env(HANDOFF_VIEW)
 set work $::env(HANDOFF_VIEW_WORK)
+set scripts_dir [file normalize [file join [file dirname [info script]] .. .. scripts]]
 set_thread_count $::env(HANDOFF_THREADS)
 
 # Read the kit, the tiles' view and the final database
@@ -30,8 +31,12 @@ set_propagated_clock [all_clocks]
 
 # Keep the scan inputs' setup
 # The top's func SDC leaves it to shift, and the one model serves both modes.
+# The same holds for the scan outputs, whose setup func leaves to shift:
+# without a late path the outputs got no correction at all (handoff-4: the
+# early view read scan_out's hold up to 22.3 ps better than the design).
 if {$design eq "dcg"} {
   unset_path_exceptions -setup -from [get_ports {scan_in[*]}]
+  unset_path_exceptions -setup -to [get_ports {scan_out[*]}]
 }
 
 # Write the nominal model
@@ -135,7 +140,79 @@ proc clock_load_arrival {port side} {
 proc arrivals_now {} {
   find_timing_paths -path_delay min_max -group_path_count 1 -endpoint_path_count 1
 }
-# Take the driver's delay as what it adds at the clock port's loads
+# Take the driver's delay as what a user's timing adds at the model's pin
+# The user's timing drives the model's clock pin, a lumped capacitance, and
+# adds that delay to each arc; the design's own net with its wire gave the
+# driver about 1.7 ps less (handoff-4, every top output's hold read
+# optimistic by 1.7 ps at SS and 2.2 ps at FF). A short sta session on the
+# nominal model measures the delay as the user's timing will see it.
+proc model_driver_delays {model clock_ports driver} {
+  global design corner work scripts_dir
+  set wrapper $work.clock_wrapper.v
+  set stream [open $wrapper w]
+  puts $stream "module ${design}_clock_wrapper([join $clock_ports {, }]);"
+  foreach pin $clock_ports {
+    puts $stream "  input $pin;"
+  }
+  set connections {}
+  foreach pin $clock_ports {
+    lappend connections ".$pin\($pin\)"
+  }
+  puts $stream "  $design model([join $connections {, }]);"
+  puts $stream "endmodule"
+  close $stream
+  set script $work.clock_driver.tcl
+  set stream [open $script w]
+  puts $stream "source $scripts_dir/metrics_common.tcl"
+  puts $stream "read_kit_liberty $corner"
+  puts $stream "read_strict read_liberty $model"
+  puts $stream "read_verilog $wrapper"
+  puts $stream "read_strict link_design ${design}_clock_wrapper"
+  foreach pin $clock_ports {
+    puts $stream "create_clock -name $pin -period 1000 \[get_ports $pin\]"
+  }
+  puts $stream "set_propagated_clock \[all_clocks\]"
+  puts $stream "set_driving_cell -lib_cell $driver -pin Y \[get_ports {$clock_ports}\]"
+  puts $stream "report_checks -path_delay min_max -group_path_count 1 > /dev/null"
+  puts $stream {foreach pin [list CLOCKS] {
+  foreach side {min max} {
+    set found ""
+    set paths [[lindex [[get_pins model/$pin] vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set arrival [[$paths next] arrival]
+      if {$found eq "" || ($side eq "max" ? $arrival > $found : $arrival < $found)} {
+        set found $arrival
+      }
+    }
+    $paths finish
+    if {$found eq ""} {
+      error "no arrival at model/$pin"
+    }
+    puts "driver $pin $side [sta::time_sta_ui $found]"
+  }
+}}
+  close $stream
+  set text [string map [list CLOCKS $clock_ports] [read [set f [open $script]]]]
+  close $f
+  set stream [open $script w]
+  puts -nonewline $stream $text
+  close $stream
+  set output [exec sta -no_init -no_splash -exit $script 2>@1]
+  set delays [dict create]
+  foreach line [split $output \n] {
+    if {[regexp {^driver (\S+) (min|max) ([-0-9.]+)$} $line -> pin side value]} {
+      dict set delays $pin $side $value
+    }
+  }
+  foreach pin $clock_ports {
+    foreach side {min max} {
+      if {![dict exists $delays $pin $side]} {
+        error "liberty: no $side delay of $driver at the model's $pin:\n$output"
+      }
+    }
+  }
+  return $delays
+}
 set arrivals [dict create]
 set undriven [dict create]
 arrivals_now
@@ -152,9 +229,13 @@ foreach driver {none BUFx4_ASAP7_75t_L} {
   if {$driver ne "none"} {
     set_driving_cell -lib_cell $driver -pin Y [get_ports $clock_ports]
     arrivals_now
+    set delays [model_driver_delays $work.model.lib $clock_ports $driver]
     foreach pin $clock_ports {
       foreach side {min max} {
-        dict set offsets $pin $side [expr {[clock_load_arrival [get_ports $pin] $side] - [dict get $undriven $pin $side]}]
+        set design_offset [expr {[clock_load_arrival [get_ports $pin] $side] - [dict get $undriven $pin $side]}]
+        dict set offsets $pin $side [dict get $delays $pin $side]
+        puts [format "liberty: %s on %s, %s: %.2f ps at the model's pin, %.2f ps at the design's loads" \
+          $driver $pin $side [dict get $delays $pin $side] $design_offset]
       }
     }
   }
@@ -186,8 +267,13 @@ foreach driver {none BUFx4_ASAP7_75t_L} {
 set loads [dict create]
 foreach port $outputs {
   set name [get_full_name $port]
+  # The port's net may carry another name (a chain's end straight from a tile).
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "liberty: output $name has no net in the database"
+  }
   sta::redirect_string_begin
-  report_net $name
+  report_net [[$bterm getNet] getName]
   set report [sta::redirect_string_end]
   set load ""
   foreach line [split $report \n] {
