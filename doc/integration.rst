@@ -15,31 +15,39 @@ this guide gives what you need to place, connect and supply them.
 What the ports do, cycle by cycle, is specified in the interface
 (Narcissus-DCG interface).
 
-The block is not signed off at the top level (see Open items).
-The figures in this guide come from the third top pass, which ``make
-signoff`` built from a clean checkout in run ``make-signoff-2``.
-Its layout is run ``top-final-6`` and its sign-off run is ``top-signoff-6``.
-The tiles inside are those of ``tile-final-3``, which signed off in
-``tile-signoff-7`` and ``tile-signoff-8``.
+The block is signed off at both levels (see Open items for what sign-off
+did not check).
+The figures in this guide come from the sixth pass, which ``make signoff``
+built from a clean checkout of commit ``e3faeb6`` in run ``make-signoff-6``.
+Its top was placed in ``top-place-8``, given its clock tree in
+``top-cts-12``, routed globally in ``top-grt-12`` and in detail in
+``top-route-8``, repaired after routing by the post-route ECO
+``top-eco-3``, and finished and extracted in ``top-final-10``.
+Its sign-off run ``top-signoff-14`` printed SIGNOFF PASS.
+The tiles inside are those of ``tile-final-7``, which signed off in
+``tile-signoff-13``.
 
 Outline and pins
 ----------------
 
 The block is a rectangle of 316.008 x 358.560 um (113,307.8 um2), with its
-core 1.08 um inside each edge (run ``top-final-6``).
+core 1.08 um inside each edge (run ``top-final-10``).
 Each tile inside it measures 89.424 x 45.900 um.
 
-.. figure:: ../runs/images/dcg_top_routed_pass3.png
+.. figure:: ../runs/images/dcg_top_routed_pass6.png
 
-   The routed block, run ``top-final-6``.
+   The routed block, run ``top-final-10``.
 
 Signal pins are 0.024 um wide and 0.5 um deep and sit on routing tracks at a
 pitch of 0.048 um.
 Pins on the west and east edges are on M4, and pins on the north and south
 edges are on M5.
 The table gives the pin centres in the block's coordinates, with the origin at
-the lower-left corner, as the final DEF of ``top-final-6``
+the lower-left corner, as the final DEF of ``top-final-10``
 (``build/top/6_final.def``) has them.
+The positions in the table were read again from that DEF, and all 1,221 of
+its pins match the fifth pass's final DEF (``make-signoff-5``) in layer,
+shape and place.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +111,7 @@ the lower-left corner, as the final DEF of ``top-final-6``
 The supply pins are the M9 straps described under Power.
 
 Signals inside the block are routed on M2 to M7, and the sign-off routing
-check of ``top-signoff-6`` finds no signal wire above M7.
+check of ``top-signoff-14`` finds no signal wire above M7.
 The tiles route on M1 to M5.
 The supply grid uses M1 and M2 rails, M6 and M7 straps and a mesh on M8 and
 M9 that covers the whole outline.
@@ -139,58 +147,64 @@ With a ``BUFx4_ASAP7_75t_L`` driving the pin, the insertion delay is:
      - Run
    * - ``clk``
      - SS
-     - 417.8
-     - 348.0 to 454.6
+     - 412.8
+     - 335.6 to 458.3
      - the top's 7,278
-     - ``top-signoff-6``, ``metrics-clock`` in ``make-signoff-2``
+     - ``top-signoff-14``, ``metrics-clock`` in ``make-signoff-6``
    * - ``clk``
      - TT
-     - 325.2
+     - 320.4
      - not measured
      - the top's 7,278
-     - ``top-signoff-6``
+     - ``top-signoff-14``
    * - ``clk``
      - FF
-     - 274.6
-     - 222.9 to 313.1
+     - 269.8
+     - 214.8 to 312.9
      - the top's 7,278
-     - ``top-signoff-6``, ``metrics-clock`` in ``make-signoff-2``
+     - ``top-signoff-14``, ``metrics-clock`` in ``make-signoff-6``
    * - ``clk``
      - SS
-     - 418.2
-     - 348.0 to 454.6
+     - 416.6
+     - 335.6 to 458.3
      - all 41,806, tiles included
-     - ``metrics-clock`` in ``make-signoff-2``
+     - ``metrics-clock`` in ``make-signoff-6``
    * - ``clk``
      - FF
-     - 271.9
-     - 222.9 to 313.1
+     - 270.2
+     - 214.8 to 312.9
      - all 41,806, tiles included
-     - ``metrics-clock`` in ``make-signoff-2``
+     - ``metrics-clock`` in ``make-signoff-6``
    * - ``pclk``
      - SS
-     - 120.1
-     - 113.9 to 141.2
+     - 162.8
+     - 155.4 to 189.1
      - 84
-     - ``top-signoff-6``, ``metrics-clock`` in ``make-signoff-2``
+     - ``top-signoff-14``, ``metrics-clock`` in ``make-signoff-6``
    * - ``pclk``
      - TT
-     - 92.8
+     - 123.5
      - not measured
      - 84
-     - ``top-signoff-6``
+     - ``top-signoff-14``
    * - ``pclk``
      - FF
-     - 77.7
-     - 72.1 to 95.2
+     - 101.6
+     - 96.1 to 124.3
      - 84
-     - ``top-signoff-6``, ``metrics-clock`` in ``make-signoff-2``
+     - ``top-signoff-14``, ``metrics-clock`` in ``make-signoff-6``
 
 The tiles' registers arrive close to the top's, with the tile means from
-404.0 to 435.0 ps at SS and from 260.2 to 286.5 ps at FF.
-The registers on port paths lie within 42.0 ps of the ``clk`` mean at SS,
-37.6 ps at TT and 38.5 ps at FF, and within 21.1 ps of the ``pclk`` mean
-(``top-signoff-6``).
+400.0 to 435.1 ps at SS and from 255.0 to 286.1 ps at FF (``metrics-clock``
+in ``make-signoff-6``).
+At TT only the means were measured (by the sign-off run), and the flat
+arrival across the tiles was measured at SS and FF alone.
+In ``func`` the 1,128 ``clk`` registers on port paths lie within 45.5 ps
+of the ``clk`` mean at SS, 43.6 ps at TT and 43.1 ps at FF, and the 81
+``pclk`` registers within 22.7, 20.1 and 18.2 ps of the ``pclk`` mean
+(``top-signoff-14``).
+In ``shift``, with the scan ports' registers counted too, the spread is at
+most 77.2 ps on ``clk`` and 26.3 ps on ``pclk``, both at SS.
 
 ``clk`` and ``pclk`` are asynchronous, and the block needs no phase or
 frequency relation between them.
@@ -205,8 +219,9 @@ sending side until the other side takes them.
 Because the handshake samples one clock with the other, the length of a
 transfer can change by a cycle with the phase of the two clocks (the
 interface, section Transfers to the clk side).
-The block was verified and signed off with ``clk`` at 1 ns and ``pclk`` at
-10 ns, and other periods are not covered.
+The block was timed and signed off with ``clk`` at 1 ns and ``pclk`` at
+10 ns in ``func`` and with both at 10 ns in ``shift``, and no other periods
+were timed.
 
 The port budgets below count from the mean arrival of the clock at the
 block's registers, not from the clock pin.
@@ -256,7 +271,7 @@ alone returns ``CONTROL``, ``MIX`` and ``RTZ`` to 0 and keeps the
 accumulators.
 The interface, section Resets, gives the reset rules to the cycle.
 
-The four-state reset check (``check-reset-x`` in ``make-signoff-2``) started
+The four-state reset check (``check-reset-x`` in ``make-signoff-6``) started
 the RTL with each flop unknown, released the resets after ``clk`` edge 28 and
 ``pclk`` edge 3, and found ``code_valid``, ``code``, ``pready``, ``pslverr``
 and ``scan_out`` known in reset and in the idle cycles that followed.
@@ -344,15 +359,22 @@ In both modes each input, the clocks included, is driven by a
 ``BUFx4_ASAP7_75t_L``, each output drives 10 fF, and all pins are held to a
 transition of 320 ps.
 No port meets logic without a buffer between.
-With these budgets the block meets setup by 8.5 ps at SS and hold by 5.1 ps
-at FF in ``top-signoff-6``, timed with the tiles' Liberty views.
+With these budgets, and timed with the tiles' Liberty views, the block's
+worst slacks over both modes in ``top-signoff-14`` are 9.1 ps of setup at
+SS and 11.5 ps of hold at FF.
+Of that run's port paths, the outputs meet setup by 109.2 ps at SS and hold
+by 44.3 ps at FF in ``func`` (both on ``code``).
+Timed flat, with the tiles' netlists and extracted parasitics, the worst
+slacks are the same 9.1 ps of setup at SS and 5.5 ps of hold at FF, the
+latter on a path inside a tile (``metrics-flat-timing`` in
+``make-signoff-6``).
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, and its supply pins are the
 straps of an M9 mesh over the whole outline.
-The grid of ``top-final-6`` is:
+The grid of ``top-final-10`` is:
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +408,7 @@ On M8 and M9, a ``VDD`` strap and a ``VSS`` strap lie 10 um apart in each
 20 um.
 The ``VDD`` pins are 15 M9 straps with centres at x = 16.08 to 296.08 um,
 and the ``VSS`` pins 16 straps at x = 6.08 to 306.08 um, each running from
-y = 1.071 to 357.489 um (``build/top/6_final.def``).
+y = 1.071 to 357.489 um (``build/top/6_final.def`` of ``top-final-10``).
 
 The block is fed from bumps over it, with a 16 um pad every 50 um on each
 rail and the two rails in a checkerboard.
@@ -428,14 +450,19 @@ If your bump map feeds the straps elsewhere, compute the drop again.
      - Run
    * - top
      - 2.5%
-     - 2.03% (14.2 mV)
-     - 2.03% (14.2 mV)
-     - ``top-signoff-6``
+     - 2.14% (15.0 mV)
+     - 2.35% (16.4 mV)
+     - ``top-signoff-14``
    * - tile
      - 0.5%
-     - 0.24% (1.7 mV)
-     - 0.26% (1.8 mV)
-     - ``tile-signoff-5``, ``tile-signoff-8``
+     - 0.40% (2.8 mV)
+     - 0.34% (2.4 mV)
+     - ``tile-signoff-13``
+
+Added rail by rail, the worst drops of the two levels come to 2.53% on
+``VDD`` and 2.69% on ``VSS``, within the 3%.
+No run computed the drop through both grids at once; the tile's drop was
+computed with ideal supplies on its 16 M5 pin shapes of each rail.
 
 The table gives the power of one copy at TT.
 
@@ -446,15 +473,15 @@ The table gives the power of one copy at TT.
      - Power
      - Run
    * - the whole bench run ``workload`` (3,404.9 ns), each tile counted with
-       the 7.103 mW of the tile's sign-off run
-     - 147.1 mW
-     - ``top-signoff-6``
+       the 7.537 mW of the tile's sign-off run ``tile-signoff-13``
+     - 154.4 mW
+     - ``top-signoff-14``
    * - full load, with a valid vector in each pipeline stage
-     - 200.63 mW
-     - ``metrics-idle-power`` in ``make-signoff-2``
+     - 201.53 mW
+     - ``metrics-idle-power`` in ``make-signoff-6``
    * - idle
-     - 5.66 mW
-     - ``metrics-idle-power`` in ``make-signoff-2``
+     - 5.64 mW
+     - ``metrics-idle-power`` in ``make-signoff-6``
 
 The next section gives how the last two were measured.
 Power at SS and FF was not measured, and neither was the drop under
@@ -467,8 +494,8 @@ Idle means that samples are invalid, adaptation is frozen and the clocks are
 running (the interface, section Idle).
 In idle the root clock gates close and each code pair is (0, 0).
 The specification limits idle power to 15% of full load, and the block draws
-2.82% (``metrics-idle-power`` in ``make-signoff-2``, on ``top-final-6`` and
-the tile of ``tile-final-3``).
+2.80% (``metrics-idle-power`` in ``make-signoff-6``, on ``top-final-10`` and
+the tile of ``tile-final-7``).
 
 .. list-table::
    :header-rows: 1
@@ -483,20 +510,20 @@ the tile of ``tile-final-3``).
      - Top's own (mW)
    * - full load
      - 105 to 2,494
-     - 200.63
-     - 125.06
-     - 74.61
-     - 0.95
-     - 154.98
-     - 45.65
+     - 201.53
+     - 126.16
+     - 74.40
+     - 0.97
+     - 155.41
+     - 46.12
    * - idle
      - 2,665 to 3,355
-     - 5.66
-     - 3.19
+     - 5.64
+     - 3.15
      - 1.02
-     - 1.45
-     - 3.04
-     - 2.61
+     - 1.47
+     - 3.05
+     - 2.59
 
 Both windows come from one gate-level run of the bench's ``workload``
 scenario, with ``clk`` at 1 ns and ``pclk`` at 10 ns throughout and
@@ -526,7 +553,7 @@ edges.
 The power is then computed in OpenSTA with the kit's TT libraries, the top's
 extracted parasitics, the tile's extracted parasitics on each of the 16 tile
 instances, and the functional constraints with the clock trees as built.
-All 1,093,083 cell pins carry simulated activity in both windows.
+All 1,089,917 cell pins carry simulated activity in both windows.
 
 These were not measured:
 
@@ -543,7 +570,7 @@ Scan
 
 Each copy has nine scan chains, and all of them shift on the rising edge.
 Chains 0 to 7 shift on ``clk``.
-Each runs from its ``scan_in`` through the two chains of each of four tiles
+Each runs from its ``scan_in`` through the two chains of each of two tiles
 (1,079 flops each) and then through 909 or 910 of the top's flops to its
 ``scan_out``.
 Chain 8 shifts on ``pclk``, holds the 82 ``pclk`` flops, and drives
@@ -573,7 +600,7 @@ Hold both at 1 to shift and at 0 in functional operation.
 The shift clock period is 10 ns on both clocks.
 Each chain stays in one clock domain, so ``clk`` and ``pclk`` need no phase
 relation in shift either.
-The shift check (``check-scan-shift`` in ``make-signoff-2``) shifted a random
+The shift check (``check-scan-shift`` in ``make-signoff-6``) shifted a random
 pattern of 5,323 bits through all nine chains at once on the routed
 netlists, with the functional inputs held at 0 (the resets included), and
 compared all 47,907 bits that came out.
@@ -647,33 +674,51 @@ The kit has one set of RC rules, which serves the slow and the fast corner,
 so there is one extraction and one SPEF file for each level.
 The constraints take their clock reference from the sign-off tool's
 ``/opt/signoff/sdc.tcl``, which must be present where they are read.
-The figures in this guide are those of the third pass, and views made from a
-later build must be read with that build's runs.
+The figures in this guide are those of the sixth pass (``make-signoff-6``),
+and views made from another build must be read with that build's runs.
 
-Open items
-----------
-
-The block is not signed off.
-The figures in this guide are those of the third pass, whose sign-off run
-``top-signoff-6`` failed on slews, ``pclk`` clock slews and its record.
-The fifth pass (``make-signoff-5``, ``top-final-8``) has the same outline,
-pins and power grid. Its post-route ECO, run as a scratch stage
-(``top-final-9``), meets hold and the slew limit, and the top's sign-off
-run on it passes every group (``top-signoff-13``, after the power figure
-was renewed). Flat timing on it is met in both modes at
-every corner. Until one ``make signoff`` from a clean checkout gives
-SIGNOFF PASS, take the block as not signed off.
+``make handoff`` builds the views of both levels.
+Its pin check and its model check passed on the fifth pass's build after
+its post-route ECO (run ``handoff-5``): on hold at SS and FF, every output
+group of both levels read within +0.0 ps of flat timing, and the checks
+caught 11 of 11 bad inputs.
+The release run on this pass is ``handoff-6``; for its result, see the
+README, section Release 1.0.
 
 On the paths from the tiles into the top the tiles' Liberty views are now
 no better than flat timing, since their output delay tables take the load
 that the top gives them, without the tile SDC's 40 fF budget on top.
 
-``make handoff`` builds the views listed above. Its model check passes on
-the tile (every port group, both modes, SS and FF; outputs' hold within
-1.0 ps of flat timing), and it has not yet run on the top. Use the top's
-model only with that in mind.
+Open items
+----------
 
-DRC ran on 231 of the block's 1,152 windows, and the other 921 were not
-checked.
-ASAP7 has no LVS deck here, so LVS traced the metal and vias to the cells'
-pins and extracted no devices.
+The block is signed off at both levels by ``make-signoff-6``.
+The top's sign-off run ``top-signoff-14`` printed SIGNOFF PASS for ``dcg``
+with 29 groups passed, and the tile's run ``tile-signoff-13`` printed
+SIGNOFF PASS for ``dcg_tile`` with 27.
+The same run's project checks (flat timing, clock arrival, SLVT share,
+utilization, idle power, scan shift and the four-state reset) ran too, and
+its closing line reads that every step passed.
+These remain open:
+
+* DRC ran on a sample of windows: on 231 of the block's 1,152 in
+  ``top-signoff-14``, the other 921 not checked, and on 36 of the tile's 45
+  in ``tile-signoff-13``.
+  Markers in rules that the sign-off tool sets aside because stock blocks
+  break them too were not judged (215,704 markers in 18 rules on the top,
+  10,369 in 12 on the tile).
+  Two more draws of the top's windows, with other seeds, are run on the
+  release database; for their results, see the README, section Release 1.0.
+* ASAP7 has no device-level LVS deck here, so LVS traced the metal and vias
+  to the cells' pins and extracted no devices; the top's LVS traced to the
+  tiles' pins, and the inside of the tile was traced in the tile's own run
+  (``tile-signoff-13``).
+* The post-route ECO's detailed route keeps a violation report of its own
+  (``build/top/reports/5_eco_drc.rpt``), apart from sign-off's checks.
+  In ``top-eco-3`` that route ended with 0 violations (2,798, 186, 140, 1
+  and 0 over its five iterations), and the grid-via stage after it found no
+  marker.
+* The aim to remove most hold cells at their cause was not met: 9,503 of the
+  63,963 cells of the final top (``top-final-10``) are ``BUFx2_ASAP7_75t_L``
+  cells named by hold repair, which inserted 2,912 of them in
+  ``top-cts-12``, 5,619 in ``top-grt-12`` and 972 in ``top-eco-3``.

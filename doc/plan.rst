@@ -453,11 +453,12 @@ The reduction and the accumulators hold 83% of it.
        (``top-synth-taps5``)
 
 Placement, the clock tree and timing repair bring the top's own count to
-65,018 in the third pass (``top-final-6``), of which 8,567 are hold delay
-cells; these are a matter of the clock plan (section Clock trees), not of
-size.
-With the tile's 15,177 routed cells (``tile-final-2``) the whole block places
-307,850 cells, against the 400,000 first estimated.
+63,963 in the release pass (``top-final-10``, ``make-signoff-6``), of which
+9,503 are hold delay cells (65,018 and 8,567 in the third pass,
+``top-final-6``); these are a matter of the clock plan (section Clock
+trees), not of size.
+With the tile's 15,144 routed cells (``tile-final-7``) the whole block places
+306,267 cells, against the 400,000 first estimated.
 
 Floorplan
 ---------

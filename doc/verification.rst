@@ -287,6 +287,11 @@ The third pass's sign-off run (``top-signoff-6``) drew it in tile 14 again,
 and its other three survivors are in the table above (a clock gate's test
 enable stuck open, ``req_write``'s enable and ``read_sel``'s setup
 condition in the register file).
+The release pass's sign-off runs drew the same survivors: ``top-signoff-14``
+the history valids' clear in tile 14 and the three of the register file and
+the clock gate above, and ``tile-signoff-13`` an activity flop stuck at 1
+(``adapt_seen[0]``) and the reset of two activity flops lost
+(``write_seen``, ``valid_seen``), all in the table above.
 
 Vector files
 ------------

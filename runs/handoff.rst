@@ -43,8 +43,14 @@ Runs
        both levels now reads +0.0 ps against flat timing on hold;
        ``handoff-faults`` catches 11 of 11 bad inputs
    * - ``handoff-6``
-     - the release pass
-     - see the README's release section
+     - the release pass, ``make-signoff-6``: ``tile-final-7`` and
+       ``top-final-10``, with the scripts of ``e70efa4``
+     - ``make handoff`` at 4 threads in 1,171 s: both pin checks pass (363
+       and 1,221 pins), both model checks pass (the top's 308 port groups
+       in both modes at SS and FF, none read better than the design, every
+       output group's hold at +0.0 ps); ``handoff-faults`` catches 11 of 11;
+       the driver's delay at the model's pin and at the design's loads as
+       in ``handoff-5`` within 0.02 ps
 
 What ``handoff-4`` showed on the top
 ------------------------------------

@@ -112,3 +112,14 @@ top-signoff-12,2026-12-23,top,signoff,,,,,,,,"signoff run --only power,record --
 top-signoff-13,2026-12-23,top,signoff,9.4,0.0,11.5,,,8557.4,,"signoff run -j 8 on top-final-9 after the power record: SIGNOFF PASS dcg, 29 groups pass (record included); 47 min"
 handoff-4,2026-12-23,both,handoff,,,,,,,,"first make handoff-top on top-final-9 (scratch, fifth pass after its ECO) and tile-final-6: top model session stopped on STA-0231 (scan_out[8]'s net named otherwise); after that fix the top model check failed on 3,513 port checks: outputs' hold +1.7 to +2.2 ps optimistic (clock driver's delay read at the design's loads), scan_out hold up to +22.3 ps (no correction: func cuts its setup)"
 handoff-5,2026-12-23,both,handoff,,,,,,,,"the same databases after the driver's delay is taken at the model's pin and scan_out's setup exception lifted in the model session: check-pins PASS at both levels, model checks PASS at both levels (every output group +0.0 ps on hold), handoff-faults 11 of 11 caught; top models 1,445 s at 2 threads"
+tile-final-7,2026-12-23,tile,final,166.0,0.0,5.5,0,0,2220.7,15144,"make-signoff-6: clean clone of e3faeb6; vectors and the tile to GDS in 18 min; the figures of tile-final-6"
+tile-signoff-13,2026-12-23,tile,signoff,166.0,0.0,5.5,,0,2220.7,15144,"make-signoff-6: signoff run -j 4 on tile-final-7 beside the top's first stages: SIGNOFF PASS dcg_tile, 27 groups; drc on 36 of 45 windows; IR 0.40% VDD, 0.34% VSS; power 7.537 mW"
+top-place-8,2026-12-23,top,place,56.2,0.0,11.9,0,,7445.0,52145,"make-signoff-6: synthesis and placement in 16 min; the figures of top-place-7"
+top-cts-12,2026-12-23,top,cts,19.1,0.0,7.8,,,,,"make-signoff-6: the figures of top-cts-11; 1,844 slew buffers in 1,013 nets; 2,912 hold cells"
+top-grt-12,2026-12-23,top,grt,5.0,0.0,-9.5,0,,,,"make-signoff-6: the figures of top-grt-11; 5,318 + 301 hold cells; 13 min"
+top-route-8,2026-12-23,top,route,,,,,26,,,"make-signoff-6: 14 threads, 49 min, peak 29.3 GB; 26 markers, all on M3 against a supply; grid-via stage removed 46 vias, narrowed 4, 0 left; then setup +8.2 ps SS, hold -20.1 ps FF"
+top-eco-3,2026-12-23,top,eco,9.1,0.0,11.5,,0,,,"make-signoff-6 (TOP_ECO=1 by default): 21 slew misses and 783 hold endpoints; 7 slew buffers and 972 hold cells, 979 cells, 1,854 nets rerouted; one route session of 51 min over the whole die (peak 30.9 GB), markers 2798, 186, 140, 1, 0; 62 min"
+top-final-10,2026-12-23,top,final,9.1,0.0,11.5,,0,8556.1,63963,"make-signoff-6: grid vias after the ECO (nothing to remove), extraction, GDS; 12.5% SLVT; 9,503 cells named by hold repair (9,042 at the top of the hierarchy); at GDS 2 h 52 min after the start; picture runs/images/dcg_top_routed_pass6.png"
+top-signoff-14,2026-12-23,top,signoff,9.1,0.0,11.5,,0,8556.1,63963,"make-signoff-6: signoff run -j 8 on top-final-10: SIGNOFF PASS dcg, 29 groups (record included); drc 0 on 231 of 1,152 windows (2,093 s); IR VDD 2.14%, VSS 2.35%; power 154.35 mW; clock skew 122.7 ps, slew 38.0 ps at most; port skew 77.2 ps"
+make-signoff-6,2026-12-23,both,signoff,9.1,0.0,11.5,0,0,8556.1,63963,"clean clone of e3faeb6, every stage from the committed files with the ECO on, 3 h 30 min: SIGNOFF PASS at both levels and every project check passes (flat timing func +9.1 ps SS and +5.5 ps FF hold, shift +419.8/+5.5; scan shift 9 chains 41,885 flops; four-state reset; SLVT 21.2/12.5/19.4%; tile utilization 58.6%; idle 2.80%, 201.53/5.64 mW)"
+handoff-6,2026-12-23,both,handoff,,,,,,,,"make handoff at 4 threads on make-signoff-6's tile-final-7 and top-final-10 (checkout e70efa4), 1,171 s: check-pins PASS at both levels (363 and 1,221 pins), model checks PASS at both levels (308 top port groups, none optimistic, outputs' hold +0.0 ps); handoff-faults 11 of 11 caught"

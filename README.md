@@ -10,34 +10,60 @@ pairs in the DAC's segment order. It is hardened on ASAP7 as a top level,
 `dcg`, that holds 16 copies of one hardened tile, `dcg_tile`, one for each
 phase.
 
-**The design is not signed off by one `make signoff` yet.** `make signoff`
-ran end to end from a clean clone of 96ad32b on a new machine, every stage
-rebuilt from the committed files (make-signoff-5, about 2 h 30 min,
-runs/top_pass5.rst). Its fifth top pass (top-final-8) met setup at every
-corner (+8.6 ps at SS) and missed hold at FF by 20.1 ps on nine scan hops,
-and one buffer input reached 324 ps; its sign-off run (top-signoff-10)
-passed 25 groups, lvs and routing among them. The post-route ECO stage,
-then still off in `make signoff`, ran on that route as a scratch stage
-(top-eco-2): 989 hold cells and 7 slew buffers, and a detailed route that
-went over the whole die twice (1 h 47 min). On its result (top-final-9)
-the top's sign-off run passes 28 groups, among them slack at every mode
-and corner (setup +9.4 ps at SS, hold +11.5 ps at FF), electrical, clocks,
-lvs, routing, drc on the 231 windows that it drew, ir, power, gate
-simulation, mutants and levels, and failed only record, on power
-(top-signoff-11); the tool's `--record` then wrote the new power
-(top-signoff-12), and the whole run on the same databases gives
-`SIGNOFF PASS dcg` (top-signoff-13). Flat timing across the hierarchy is met on it in both
-modes at every corner (hold +5.5 ps at FF). The tile passes all 27 groups
-(tile-signoff-12). The ECO's own router report keeps one M3 short against
-VDD that sign-off's routing and LVS do not see. `TOP_ECO` is now on by
-default, so the next `make signoff` from a clean checkout runs this flow
-whole; until it gives SIGNOFF PASS, signoff/pending keeps the top open.
+## Release 1.0
 
-`make handoff` (mk/handoff.mk) builds the hand-off views. On the tile its
-model check passes every port group in both modes at SS and FF (handoff-3:
-outputs' hold within 1.0 ps of flat timing) and its six bad inputs are all
-caught; it has not yet run on the top. No release is tagged, since no pass
-is signed off.
+Release 1.0 is tagged `v1.0` on the commit that carries this README. Its
+figures come from one `make signoff` of a clean clone of commit e3faeb6, run
+`make-signoff-6` (runs/top_pass6.rst): the design is signed off.
+`signoff` gives `SIGNOFF PASS dcg_tile` (tile-signoff-13, 27 groups) and
+`SIGNOFF PASS dcg` (top-signoff-14, 29 groups, record included), and every
+project check passes: flat timing across the hierarchy in both modes at every
+corner, scan shift, the four-state reset, SLVT share, utilization, outline
+and channels, and the idle power ratio. signoff/pending is empty. The pass
+took 3 h 30 min on 15 cores, the top's detailed route 49 min and its
+post-route ECO 62 min. The commits between
+e3faeb6 and the release change only the hand-off scripts (flow/handoff,
+scripts/handoff_*) and the records; the RTL, constraints, flow and sign-off
+configuration that `make signoff` reads are those of e3faeb6, but for
+signoff/pending, whose two rows this pass settled. The outline and channel
+check (`check-top-floorplan`), which `make signoff` does not run, passed on
+the pass's final database: die 316.008 x 358.560 um, aspect 0.88, channels
+and strips 11.844 to 11.952 um, every scan flop on a chain.
+
+The views for chip integration come from this pass's databases: `make
+handoff` (run handoff-6, runs/handoff.rst) wrote GDS, LEF, Liberty late and
+early views at SS, TT and FF, both gate netlists, SPEF and the SDC of both
+modes for each level, with a manifest (build/handoff/manifest.csv).
+Both of its checks pass: each LEF's
+1,221 (top) and 363 (tile) pins match their database in name, layer, side
+and position, and each level's Liberty pair reads no port better than its
+routed netlist with extraction, in both modes at SS and FF (308 port groups
+at the top; every output group's hold within +0.0 ps of the design); the
+checks catch all 11 bad inputs of `make handoff-faults`. The views are
+built, not committed. doc/integration.rst is the guide for the
+engineer who places the four copies, and its section Idle power is the idle
+power note.
+
+DRC: sign-off's drc draws a sample of the top's windows. Two more draws
+(`signoff run signoff/dcg.toml --only drc --seed N`, seeds 1 and 2) run on
+the release database; their results are added here when they end.
+
+Open items:
+
+- DRC is drawn on a sample of windows: the top's sign-off run drew 231 of
+  its 1,152 and the tile's 36 of 45; the two further seeds above are
+  still running. Markers in the 18 rules that the sign-off tool sets aside
+  for stock blocks are not judged.
+- ASAP7 has no device-level LVS deck on this machine: LVS traces the metal
+  and vias to the cells' pins.
+- The aim of removing most of the top's hold delay cells at their cause is
+  not met: 9,503 of its 63,963 cells (runs/top_pass6.rst, section Hold
+  cells), set by the 122.7 ps spread of the top's own register arrivals.
+- Setup at SS is met by +9.1 ps; the last paths are entry registers three
+  wire buffers from their adder (runs/top_pass5.rst, section Setup margin).
+- The views' inputs read 3 to 19 ps pessimistic against flat timing (the
+  derates' share is added to each check), and the 36 port checks bounded by
+  `set_max_delay` are left to the netlist (dcg.notes).
 
 The RTL is frozen at commit 25ec1fe. A later RTL change needs a reason from a
 report, a review or a failing test. Three have been made since, each with its
@@ -48,47 +74,40 @@ starts that assertion only after the reset has acted (the tile's gate
 simulation in tile-signoff-4). Synthesis removes the assertion, so the top's
 netlist is the one of 10417f2.
 
-![Routed tile, 89.4 x 45.9 um, run tile-final-2](runs/images/dcg_tile_routed.png)
+![Routed tile, 89.4 x 45.9 um, run tile-final-7](runs/images/dcg_tile_routed_final7.png)
 
-![Routed top, fifth pass after the post-route ECO, 316.0 x 358.6 um, run top-final-9](runs/images/dcg_top_routed_pass5_eco.png)
+![Routed top, 316.0 x 358.6 um, run top-final-10](runs/images/dcg_top_routed_pass6.png)
 
 ## Targets and results
 
-Every figure names the run that made it; runs/runs.csv holds every run and
-runs/*.rst the records. Only the tile is signed off. Its figures come from
-tile-final-2 and tile-signoff-5 (commit 3f4f8c5's RTL, `TAPS = 5`), which
-make-signoff-2 rebuilt and signed off again (tile-final-3, tile-signoff-7
-and -8). The top's figures come from its third pass (top-place-4 to
-top-final-6, sign-off run top-signoff-6 and the project checks of
-make-signoff-2), built by `make signoff` in a clean clone of 6ea0548 (the
-RTL of 3f4f8c5) with the grid-via stage of 824b92a; the second pass's
-figures are in runs/top_pass2.rst and the first's (top-final-1,
-top-signoff-1) in runs/top_signoff.rst. The third pass's databases were
-lost with its machine, and so were the fourth's (make-signoff-4,
-top-final-7, top-signoff-9, runs/top_pass4.rst). The fifth pass
-(make-signoff-5, top-final-8, top-signoff-10, runs/top_pass5.rst) is the
-latest, and its figures lead the rows that it changed.
+Every figure is of the release pass, `make-signoff-6`, and names its run;
+runs/runs.csv holds every run and runs/*.rst the records. The earlier passes
+are in runs/top_signoff.rst (the first) and runs/top_pass2.rst to
+runs/top_pass5.rst.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 16 samples a cycle | 16.000 | bench `workload` (signoff `bench`) |
 | Latency, sample to code | at most 13 cycles | 8 | bench `workload` |
-| Compute clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps | routed and extracted: setup +152.4 ps at SS, hold +6.5 ps at FF, skew 24.0 ps at SS | tile-final-2, tile-signoff-5 (SIGNOFF PASS) |
-| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | fifth pass with the ECO, routed and extracted: setup +9.4 ps at SS by the tiles' views and flat, sign-off's slack passes at every mode and corner (top-final-9, top-signoff-11); without the ECO +8.6 ps. Third pass: setup +8.5 ps at SS by the tiles' views (sign-off's slack passes at every mode and corner); flat across the hierarchy +8.5 ps. Second pass +13.4 ps, first -44.5 ps  Fourth pass: setup -98.9 ps at SS (reset synchronizer through five hold cells; fix 70cdecb, +31.0 ps at global route in top-grt-10), flat -99.4 ps | top-final-9, top-signoff-11, top-final-8, top-signoff-10, make-signoff-5; top-final-6, top-signoff-6, metrics-flat-timing in make-signoff-2; top-final-5, top-final-1; top-final-7, top-signoff-9, make-signoff-4, top-grt-10 |
-| Hold at SS and FF, 8 ps | no negative slack | fifth pass with the ECO: tile +5.5 ps at FF; top +11.5 ps at FF by the views, +5.5 ps flat (top-final-9); without the ECO -20.1 ps on nine scan hops (top-final-8). Third pass: tile +6.5 ps at FF; top +5.1 ps at FF by the tiles' views, -4.0 ps flat on five tile-to-hub paths (missed; the second pass read +9.8 and +0.5 ps). Fourth pass: tile +5.5 ps at FF; top +0.6 ps by the views, -6.7 ps flat (missed) | tile-final-6, top-signoff-11, metrics-flat-timing on top-final-9, top-signoff-10, make-signoff-5; tile-signoff-5, top-signoff-6, metrics-flat-timing in make-signoff-2; tile-final-5, top-final-7, make-signoff-4 |
-| Tile size | about 15,000 cells at `TAPS = 5` (ceiling 30,000) | 14,831 cells at synthesis, 15,177 routed | tile-synth-taps5, tile-final-2 |
-| Top's own size | about 45,000 cells (ceiling 90,000) | 44,457 cells at synthesis without buffers and ties (50,770 with them), 65,018 in the third pass's final top with 8,567 hold delay cells; the whole block 307,850 placed cells (plan, section Size)  Fourth pass: 61,859 with 7,308 hold cells. Fifth pass: 62,984 with 8,180 hold cells, 63,980 after the ECO's 989 | top-synth-taps5, top-final-6, top-final-7, top-final-8, top-final-9 |
-| Tile utilization and outline | 58% routed, at most 4,180 um2 | 58.4% routed (core sized from the measured 4.3% growth), 89.4 x 45.9 um (4,104.6 um2) | tile-route-58, tile-final-2 |
-| Top outline | at most 115,000 um2, roughly square, channels at most 12 um | 316.0 x 358.6 um (113,308 um2, aspect 0.88), channels and strips 11.84 to 11.95 um | check-top-floorplan on top-place-3 |
-| Routing layers | tile M1 to M5, top M2 to M7, M8 and M9 power | held by the flow and checked | check-tile-floorplan, check-top-floorplan |
-| Global-route overflow and route markers | none | fifth pass: top 0 overflow, 24 router markers, all on M3 against grid stacks, 0 left after the grid-via stage; sign-off's lvs, routing and drc (231 windows) pass. Third pass: tile 0 and 0; top 0 overflow, 33 router markers after nine passes (31 on M3 against grid stacks, whose vias the grid-via stage removes or narrows, and 2 `Recheck` flags), third pass; sign-off's routing check passes, and drc on the 231 of 1152 windows that it drew | top-grt-11, top-route-7, top-final-8, top-signoff-10; tile-final-2, top-grt-6, top-route-5, top-final-6, top-signoff-6 |
-| SLVT share | at most 32% of cells | tile 21.2%; top's own 11.4%; flat 19.1%, on the final databases  Fourth pass: top 12.8%, flat 19.5%. Fifth pass: top 12.6%, flat 19.5% | metrics-slvt in make-signoff-2, -4 and -5 |
-| Static IR drop | 0.5% tile, 2.5% top | fifth pass: top VDD 2.20%, VSS 2.35%. Earlier: tile 0.24% VDD, 0.26% VSS; top VDD 2.03%, VSS 2.03% in the third pass (the second read 2.45% and 2.02%, the first VSS 4.33% in a channel row under the tiles' grid halo) | top-signoff-10; tile-signoff-5, top-signoff-6 |
-| Idle power | at most 15% of full load | top 2.82% (200.63 mW full, 5.66 mW idle at TT, final netlist and extraction); tile alone 1.93%  Fourth pass 2.81% (201.30 mW, 5.65 mW). Fifth pass 2.80% (201.28 mW, 5.64 mW) | metrics-idle-power in make-signoff-2, -4 and -5, tile-route-1 |
-| Bench, coverage, mutants, gate simulation | sign-off's bars | pass at both levels, gate simulation on both final netlists | `make ci`, tile-signoff-8, top-signoff-6 |
-| Scan shift | every chain shifts every bit | tile 2 chains of 1,079 flops; top 9 chains, 41,885 flops; pass on both routed netlists | check-scan-shift in make-signoff-2, -4 and -5 |
-| Reset, four-state | no control output unknown after reset | pass (`code_valid`, `code`, `pready`, `pslverr`, `scan_out`) | check-reset-x, in CI |
-| Coverage | at least 90% of lines and branches | 100% of lines and branches at both levels | `make ci` (signoff `coverage`) |
+| Compute clock, tile | 1.0 GHz at SS, 5% OCV, 30 ps | routed and extracted: setup +166.0 ps at SS, hold +5.5 ps at FF, skew 27.4 ps at SS | tile-final-7, tile-signoff-13 |
+| Compute clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | routed and extracted: setup +9.1 ps at SS by the tiles' views and +9.1 ps flat across the hierarchy; sign-off's slack passes in both modes at every corner | top-final-10, top-signoff-14, metrics-flat-timing |
+| Hold at SS, TT and FF, 8 ps | no negative slack | tile +5.5 ps at FF; top +11.5 ps at FF by the views, flat +5.5 ps at FF and +14.4 ps at TT in both modes | tile-final-7, top-final-10, metrics-flat-timing |
+| Tile size | about 15,000 cells at `TAPS = 5` (ceiling 30,000) | 14,831 cells at synthesis, 15,144 routed | tile-synth-taps5, tile-final-7 |
+| Top's own size | about 45,000 cells (ceiling 90,000) | 44,457 cells at synthesis without buffers and ties (50,770 with them); 63,963 routed, of which 9,503 are hold delay cells; the whole block 306,267 cells (plan, section Size) | top-synth-taps5, top-final-10, metrics-slvt |
+| Tile utilization and outline | 58% routed, at most 4,180 um2 | 58.6% routed, 89.4 x 45.9 um (4,104.6 um2) | tile-final-7, metrics-utilization |
+| Top outline | at most 115,000 um2, roughly square, channels at most 12 um | 316.0 x 358.6 um (113,308 um2, aspect 0.88), channels and strips 11.84 to 11.95 um | check-top-floorplan, top-final-10 |
+| Routing layers | tile M1 to M5, top M2 to M7, M8 and M9 power | held by the flow; sign-off's routing passes | check-tile-floorplan, check-top-floorplan, top-signoff-14 |
+| Global-route overflow and route markers | none | top: 0 overflow; 26 markers after detailed routing, all on M3 against grid stacks, 0 after the grid-via stage; the ECO's route ended with 0; sign-off's lvs, routing and drc pass (drc on the 231 of 1,152 windows that it drew; two more seeds in the release section) | top-grt-12, top-route-8, top-eco-3, top-signoff-14 |
+| SLVT share | at most 32% of cells | tile 21.2%, top's own 12.5%, flat 19.4% | metrics-slvt |
+| Static IR drop | 0.5% tile, 2.5% top | top VDD 2.14%, VSS 2.35%; tile VDD 0.40%, VSS 0.34% | top-signoff-14, tile-signoff-13 |
+| Idle power | at most 15% of full load | 2.80% (201.53 mW full, 5.64 mW idle, TT, final netlists and extraction) | metrics-idle-power |
+| Bench, coverage, mutants, gate simulation | sign-off's bars | pass at both levels, gate simulation on both final netlists | tile-signoff-13, top-signoff-14 |
+| Scan shift | every chain shifts every bit | tile 2 chains of 1,079 flops; top 9 chains, 41,885 flops, the longest 5,226; pass on both routed netlists | check-scan-shift |
+| Reset, four-state | no control output unknown after reset | pass (`code_valid`, `code`, `pready`, `pslverr`, `scan_out`) | check-reset-x, also in CI |
+| Coverage | at least 90% of lines and branches | 100% of lines and branches at both levels | signoff `coverage` |
+
+The project checks (metrics-*, check-*) are those that `make signoff` ran in
+make-signoff-6, on the final databases of tile-final-7 and top-final-10.
 
 ## Using the repository
 
@@ -109,6 +128,9 @@ needs it and writes none of its checks.
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and every project check below |
 | `make check-scan-shift`, `make check-reset-x` | scan shift through every chain of both routed netlists; the four-state reset run |
 | `make metrics-flat-timing`, `metrics-clock`, `metrics-slvt`, `metrics-utilization`, `metrics-idle-power` | flat timing, clock arrival across the hierarchy, SLVT share, utilization and the idle power ratio, on the final databases |
+| `make handoff` | the views of both levels from the final databases into build/handoff, their manifest, and the pin and model checks |
+| `make handoff-faults`, `handoff-faults-tile` | the hand-off checks on bad inputs, which must fail |
+| `make check-top-floorplan` (`CHECK_TOP_DB=build/top/6_final.odb`) | outline, channels, layers and scan chains of the top |
 | `make check-scan-shift-faults`, `check-reset-x-faults`, `metrics-faults`, `metrics-idle-power-faults` | each project check on bad inputs, which must fail |
 
 Create `build/` as a link to a folder of your own before a long run, for
@@ -121,5 +143,8 @@ example `ln -s /var/cache/dcg-build build`.
 - doc/interface.rst: the ports, the register map and every rule to the cycle.
 - doc/verification.rst: the model, the testbench and its runs.
 - doc/design_review.rst: the review findings and what covers each.
+- doc/integration.rst: for chip integration: outline, pins, clocks, resets,
+  port budgets, power, the idle power note, scan and the views.
 - runs/: the run table (runs/runs.csv) and a record of each run that decided
-  something.
+  something. runs/top_pass6.rst is the release pass, runs/handoff.rst the
+  hand-off views' runs.
