@@ -123,3 +123,4 @@ top-final-10,2026-12-23,top,final,9.1,0.0,11.5,,0,8556.1,63963,"make-signoff-6: 
 top-signoff-14,2026-12-23,top,signoff,9.1,0.0,11.5,,0,8556.1,63963,"make-signoff-6: signoff run -j 8 on top-final-10: SIGNOFF PASS dcg, 29 groups (record included); drc 0 on 231 of 1,152 windows (2,093 s); IR VDD 2.14%, VSS 2.35%; power 154.35 mW; clock skew 122.7 ps, slew 38.0 ps at most; port skew 77.2 ps"
 make-signoff-6,2026-12-23,both,signoff,9.1,0.0,11.5,0,0,8556.1,63963,"clean clone of e3faeb6, every stage from the committed files with the ECO on, 3 h 30 min: SIGNOFF PASS at both levels and every project check passes (flat timing func +9.1 ps SS and +5.5 ps FF hold, shift +419.8/+5.5; scan shift 9 chains 41,885 flops; four-state reset; SLVT 21.2/12.5/19.4%; tile utilization 58.6%; idle 2.80%, 201.53/5.64 mW)"
 handoff-6,2026-12-23,both,handoff,,,,,,,,"make handoff at 4 threads on make-signoff-6's tile-final-7 and top-final-10 (checkout e70efa4), 1,171 s: check-pins PASS at both levels (363 and 1,221 pins), model checks PASS at both levels (308 top port groups, none optimistic, outputs' hold +0.0 ps); handoff-faults 11 of 11 caught"
+tile-signoff-14,2026-12-23,tile,signoff,166.0,0.0,5.5,,0,2220.7,15144,"signoff run --release -j 4 on tile-final-7 (make-signoff-6's build, signoff/pending empty), beside the DRC seeds: SIGNOFF PASS dcg_tile, 27 groups"

@@ -105,6 +105,10 @@ Both sign-off runs of the pass give SIGNOFF PASS (signoff 1.6d):
   power 154.35 mW (the recorded 154.36 mW of ``top-signoff-12``); gate
   simulation, mutants (96.7%, control 85.0%), equiv, crossings and levels.
 
+With signoff/pending empty, the tile's run under the release bars
+(``signoff run signoff/dcg_tile.toml --release``, ``tile-signoff-14``, on
+the same database) also gives ``SIGNOFF PASS dcg_tile``, 27 groups.
+
 The project checks that ``make signoff`` runs beside the top's sign-off all
 pass:
 
@@ -156,3 +160,20 @@ with each tile's SPEF on its instance):
      - +14.4 ps
 
 Hold at SS is +26.9 ps in both modes. Every figure is met.
+
+The worst setup path is the fifth pass's: ``u_reduction``'s
+``g_entry[54].entry_neg[3]`` to ``g_entry[54].sum[5]``, +9.1 ps at SS
+(+9.4 ps in ``top-final-9``), an entry register three wire buffers from its
+adder (runs/top_pass5.rst, section Setup margin). The next is the same
+entry's ``entry_neg[5]`` to ``sum[4]`` at +18.4 ps, and every other path
+lies 45 ps or more from the limit (``scripts/setup_groups.py`` on the
+pass's 50 worst endpoints a group).
+
+Pictures
+--------
+
+runs/images/dcg_top_routed_pass6.png is the top's picture that the flow
+writes (``build/top/6_final.png`` of ``top-final-10``).
+runs/images/dcg_tile_routed_final7.png is the tile's final DEF of
+``tile-final-7``, drawn after the pass with the same script
+(``flow/tile/image.py``), since the tile's flow draws only its placement.
