@@ -124,3 +124,5 @@ top-signoff-14,2026-12-23,top,signoff,9.1,0.0,11.5,,0,8556.1,63963,"make-signoff
 make-signoff-6,2026-12-23,both,signoff,9.1,0.0,11.5,0,0,8556.1,63963,"clean clone of e3faeb6, every stage from the committed files with the ECO on, 3 h 30 min: SIGNOFF PASS at both levels and every project check passes (flat timing func +9.1 ps SS and +5.5 ps FF hold, shift +419.8/+5.5; scan shift 9 chains 41,885 flops; four-state reset; SLVT 21.2/12.5/19.4%; tile utilization 58.6%; idle 2.80%, 201.53/5.64 mW)"
 handoff-6,2026-12-23,both,handoff,,,,,,,,"make handoff at 4 threads on make-signoff-6's tile-final-7 and top-final-10 (checkout e70efa4), 1,171 s: check-pins PASS at both levels (363 and 1,221 pins), model checks PASS at both levels (308 top port groups, none optimistic, outputs' hold +0.0 ps); handoff-faults 11 of 11 caught"
 tile-signoff-14,2026-12-23,tile,signoff,166.0,0.0,5.5,,0,2220.7,15144,"signoff run --release -j 4 on tile-final-7 (make-signoff-6's build, signoff/pending empty), beside the DRC seeds: SIGNOFF PASS dcg_tile, 27 groups"
+top-drc-seed1,2026-12-23,top,signoff,,,,,0,,,"signoff run --only drc --seed 1 -j 4 on top-final-10: drc PASS on 231 of 1,152 windows, 215,098 markers in the 18 set-aside rules not judged; 56 min beside the hand-off and the other seed"
+top-drc-seed2,2026-12-23,top,signoff,,,,,0,,,"signoff run --only drc --seed 2 -j 4 on top-final-10: drc PASS on 231 of 1,152 windows, 212,886 markers in the 18 set-aside rules not judged; 57 min; with top-signoff-14 and seed 1, 419 distinct windows (runs/drc_windows.csv)"

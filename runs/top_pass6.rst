@@ -177,3 +177,34 @@ writes (``build/top/6_final.png`` of ``top-final-10``).
 runs/images/dcg_tile_routed_final7.png is the tile's final DEF of
 ``tile-final-7``, drawn after the pass with the same script
 (``flow/tile/image.py``), since the tile's flow draws only its placement.
+
+DRC coverage
+------------
+
+Sign-off's drc checks a drawn sample of windows. On the release database
+``top-final-10`` two more draws ran beside the hand-off
+(``signoff run signoff/dcg.toml --only drc --seed N --out
+build/signoff/drc-seedN -j 4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Windows
+     - Result
+   * - ``top-signoff-14`` (the default draw)
+     - 231 of 1,152
+     - pass, 215,704 markers in 18 set-aside rules not judged
+   * - ``top-drc-seed1``
+     - 231 of 1,152
+     - pass, 215,098 not judged
+   * - ``top-drc-seed2``
+     - 231 of 1,152
+     - pass, 212,886 not judged
+
+``scripts/drc_windows.py`` names each window by the centre of its clipped
+shapes (runs/drc_windows.csv, written by it). The three draws share many
+windows (125, 126 and 120 between pairs, 97 in all three), so together they
+checked 419 distinct windows, 36.4% of the die; the other 733 windows have
+not been checked. The script fails on a folder without windows (tried on a
+missing folder).

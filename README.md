@@ -44,15 +44,18 @@ built, not committed. doc/integration.rst is the guide for the
 engineer who places the four copies, and its section Idle power is the idle
 power note.
 
-DRC: sign-off's drc draws a sample of the top's windows. Two more draws
-(`signoff run signoff/dcg.toml --only drc --seed N`, seeds 1 and 2) run on
-the release database; their results are added here when they end.
+DRC: sign-off's drc draws a sample of the top's windows. Two more draws on
+the release database (`signoff run signoff/dcg.toml --only drc --seed N`,
+seeds 1 and 2, runs top-drc-seed1 and -seed2) each ran the deck on 231 of
+the 1,152 windows and passed with no marker judged. The three draws together
+covered 419 distinct windows (36.4% of the die); runs/drc_windows.csv lists
+each run's windows by position (scripts/drc_windows.py).
 
 Open items:
 
 - DRC is drawn on a sample of windows: the top's sign-off run drew 231 of
-  its 1,152 and the tile's 36 of 45; the two further seeds above are
-  still running. Markers in the 18 rules that the sign-off tool sets aside
+  its 1,152 and the tile's 36 of 45; with the two further seeds above,
+  419 of the top's 1,152 windows have been checked and 733 have not. Markers in the 18 rules that the sign-off tool sets aside
   for stock blocks are not judged.
 - ASAP7 has no device-level LVS deck on this machine: LVS traces the metal
   and vias to the cells' pins.
