@@ -126,3 +126,4 @@ handoff-6,2026-12-23,both,handoff,,,,,,,,"make handoff at 4 threads on make-sign
 tile-signoff-14,2026-12-23,tile,signoff,166.0,0.0,5.5,,0,2220.7,15144,"signoff run --release -j 4 on tile-final-7 (make-signoff-6's build, signoff/pending empty), beside the DRC seeds: SIGNOFF PASS dcg_tile, 27 groups"
 top-drc-seed1,2026-12-23,top,signoff,,,,,0,,,"signoff run --only drc --seed 1 -j 4 on top-final-10: drc PASS on 231 of 1,152 windows, 215,098 markers in the 18 set-aside rules not judged; 56 min beside the hand-off and the other seed"
 top-drc-seed2,2026-12-23,top,signoff,,,,,0,,,"signoff run --only drc --seed 2 -j 4 on top-final-10: drc PASS on 231 of 1,152 windows, 212,886 markers in the 18 set-aside rules not judged; 57 min; with top-signoff-14 and seed 1, 419 distinct windows (runs/drc_windows.csv)"
+top-signoff-15,2026-12-23,top,signoff,9.1,0.0,11.5,,0,8556.1,63963,"signoff run --release -j 4 on top-final-10 (make-signoff-6's build, signoff/pending empty): SIGNOFF PASS dcg, 29 groups; 70 min"

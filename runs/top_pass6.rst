@@ -107,7 +107,10 @@ Both sign-off runs of the pass give SIGNOFF PASS (signoff 1.6d):
 
 With signoff/pending empty, the tile's run under the release bars
 (``signoff run signoff/dcg_tile.toml --release``, ``tile-signoff-14``, on
-the same database) also gives ``SIGNOFF PASS dcg_tile``, 27 groups.
+the same database) also gives ``SIGNOFF PASS dcg_tile``, 27 groups, and the top's
+(``signoff run signoff/dcg.toml --release -j 4``, ``top-signoff-15``, on
+``top-final-10``, 70 minutes beside the DRC seeds and CI) gives
+``SIGNOFF PASS dcg``, 29 groups.
 
 The project checks that ``make signoff`` runs beside the top's sign-off all
 pass:

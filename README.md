@@ -19,7 +19,9 @@ figures come from one `make signoff` of a clean clone of commit e3faeb6, run
 `SIGNOFF PASS dcg` (top-signoff-14, 29 groups, record included), and every
 project check passes: flat timing across the hierarchy in both modes at every
 corner, scan shift, the four-state reset, SLVT share, utilization, outline
-and channels, and the idle power ratio. signoff/pending is empty. The pass
+and channels, and the idle power ratio. signoff/pending is empty, and both levels also pass under the release bars
+(`signoff run --release` on the same databases: tile-signoff-14,
+top-signoff-15, `SIGNOFF PASS`). The pass
 took 3 h 30 min on 15 cores, the top's detailed route 49 min and its
 post-route ECO 62 min. The commits between
 e3faeb6 and the release change only the hand-off scripts (flow/handoff,
