@@ -7,10 +7,11 @@
 # (below). On the release's placement it took the hold cells at global route
 # from 8,531 to 4,391 with setup at +32.5 ps (scratch run top-hub-3,
 # runs/closure_clock_plan.rst, section Hub feed); 0 gives the release's tree.
-# It stays 0 until a routed pass closes with it: that run's post-route ECO
-# stopped on a pin without an access point (runs/top_hub_pass.rst).
+# That run's post-route ECO stopped on a pin without an access point
+# (runs/top_hub_pass.rst); the ECO now routes in a session of its own and
+# starts a new one on such a stop (flow/top/eco_route.sh).
 # The clock tree stage reads it from here.
-set ::dcg_hub_feed 0
+set ::dcg_hub_feed 1
 
 # With the hub so fed, the top's own registers no longer arrive on average
 # with the tiles', and the flow names its reference.
