@@ -50,14 +50,21 @@ top-route: top-grt
 	$(call top_run_stage,$(TOP_BUILD)/5_vias.odb,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_3_vias.log $(TOP_ROOT)/flow/top/pdn_vias.tcl,\
 	  $(TOP_ROOT)/flow/common/asap7.tcl $(TOP_BUILD)/5_route.odb.inputs $(TOP_ROOT)/flow/top/pdn_vias.tcl)
 
-# Repair what the extraction of the routed database still shows, route the
-# changes, and take out the grid vias that the router shorted (flow/top/eco.tcl)
+# Repair what the extraction of the routed database still shows
+# (flow/top/eco.tcl), then route the changes and take out the grid vias that
+# the router shorted in sessions of their own (flow/top/eco_route.sh and
+# eco_route.tcl): a session that stops on a pin without an access point
+# (DRT-1231) is followed by a new one with that pin's cell unrouted too.
 top-eco: top-route
 	$(call top_run_stage,$(TOP_BUILD)/5_route.spef,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_extract.log $(TOP_ROOT)/flow/top/extract.tcl,\
 	  $(TOP_LATE_COMMON) $(TOP_BUILD)/5_vias.odb.inputs $(TOP_ROOT)/flow/top/extract.tcl)
-	$(call top_run_stage,$(TOP_BUILD)/5_eco.odb,rm -f $(TOP_ECO_SUMMARY) && \
-	  { $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_eco.log $(TOP_ROOT)/flow/top/eco.tcl || $(call top_route_accept,$(TOP_ECO_SUMMARY)); },\
+	$(call top_run_stage,$(TOP_BUILD)/5_eco_placed.odb,$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_eco.log $(TOP_ROOT)/flow/top/eco.tcl,\
 	  $(TOP_LATE_COMMON) $(TOP_BUILD)/5_route.spef.inputs $(TOP_ROOT)/flow/top/eco.tcl)
+	$(call top_run_stage,$(TOP_BUILD)/5_eco.odb,rm -f $(TOP_ECO_SUMMARY) && \
+	  { $(TOP_ROOT)/flow/top/eco_route.sh $(TOP_BUILD) $(TOP_ROOT)/flow/top/eco_route.tcl $(TOP_OPENROAD) || \
+	    $(call top_route_accept,$(TOP_ECO_SUMMARY)); },\
+	  $(TOP_ROOT)/flow/common/asap7.tcl $(TOP_BUILD)/5_eco_placed.odb.inputs $(TOP_ROOT)/flow/top/eco_route.tcl \
+	  $(TOP_ROOT)/flow/top/eco_route.sh)
 	$(call top_run_stage,$(TOP_BUILD)/5_eco_vias.odb,PDN_VIAS_STAGE=eco $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_eco_vias.log $(TOP_ROOT)/flow/top/pdn_vias.tcl,\
 	  $(TOP_ROOT)/flow/common/asap7.tcl $(TOP_BUILD)/5_eco.odb.inputs $(TOP_ROOT)/flow/top/pdn_vias.tcl)
 
@@ -65,8 +72,9 @@ top-eco: top-route
 # any warning but its note on the DEF's units stops the stage.
 # The timing ECO is part of the flow: on the fifth pass it met the hold and
 # slew misses that the route left (scratch run top-eco-2, sign-off run
-# top-signoff-11). Its detailed route goes over the whole die in each of its
-# two sessions, about as long as the route's own, so it adds about 1 h 50 min;
+# top-signoff-11). Its detailed route goes over the whole die, about as long
+# as the route's own, so it adds about an hour (top-eco-3: 62 min), and each
+# new route session after a DRT-1231 stop adds its own;
 # TOP_ECO=0 stops at the grid-via stage (5_vias), which always runs.
 TOP_ECO ?= 1
 TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),5_eco_vias.odb,5_vias.odb)

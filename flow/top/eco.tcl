@@ -1,9 +1,11 @@
-# dcg post-route ECO
+# dcg post-route ECO, repair session
 #
-# Three repairs on the routed database after the grid-via stage, routed in one
-# detailed-routing session: the slew and capacitance misses that its
-# extraction shows, its setup and hold misses, and the grid's via stacks that
-# the router could not route around.
+# Three repairs on the routed database after the grid-via stage: the slew and
+# capacitance misses that its extraction shows, its setup and hold misses, and
+# the grid's via stacks that the router could not route around. This session
+# makes the first two and writes the placed, filled database with the changed
+# nets unrouted (5_eco_placed.odb and its guides); eco_route.tcl routes it in
+# a session of its own and repairs the vias.
 # Repair at global route keeps slews a fifth under the limit, and still the
 # second pass had 44 data pins over it at SS on 19 nets of 58 to 187 um, eleven
 # of them a reduction entry register's QN (SDFHx1) with its scan hop (sign-off
@@ -102,7 +104,7 @@ dict set figures eco_cells $changed
 dict set figures eco_nets [dict size $touched]
 global_route -end_incremental
 
-# Fill, then route the changes and repair the grid's vias
+# Fill the rows again
 set fill {}
 foreach vt $kit_vts {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -112,51 +114,8 @@ foreach vt $kit_vts {
 filler_placement $fill
 global_connect
 check_placement -verbose
-proc route_eco {reports name args} {
-  utl::teeStringBegin
-  detailed_route -output_drc $reports/$name.rpt -drc_report_iter_step 5 -verbose 1 -repair_pdn_vias M3 {*}$args
-  set route_log [utl::teeStringEnd]
-  set counts [lmap {- count} [regexp -all -inline -line {Number of violations = (\d+)} $route_log] {set count}]
-  if {![llength $counts]} {
-    error "eco: no violation count in the detailed route's report"
-  }
-  set removed 0
-  regexp -line {Removed (\d+) pdn vias on layer M3} $route_log -> removed
-  puts "eco: violations by iteration: [join $counts {, }]; $removed grid vias removed on M3"
-  return [list [lindex $counts end] $removed]
-}
-lassign [route_eco $reports 5_eco_drc -droute_end_iter 5] violations removed
-dict set figures pdn_vias_removed $removed
-dict set figures router_violations_before_via_repair $violations
 
-# Count the markers again
-# The router counts its markers before it removes the vias, so a second pass
-# over the repaired database gives the figure that stands.
-if {$removed > 0} {
-  lassign [route_eco $reports 5_eco_drc_after -droute_end_iter 1] violations removed_after
-  dict set figures pdn_vias_removed [expr {$removed + $removed_after}]
-}
-dict set figures router_violations $violations
-
-# Find unrouted nets
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    puts "eco: [$net getName] has no wire"
-    incr unrouted
-  }
-}
-dict set figures unrouted_nets $unrouted
-write_db $build/5_eco.odb
-write_summary $reports/5_eco.summary $figures
-
-# Stop on a route that did not close
-if {$violations > 0} {
-  error "eco: detailed routing ended with $violations violations"
-}
-if {$unrouted} {
-  error "eco: $unrouted nets without wires"
-}
+# Write the repaired placement with its guides for the route session
+write_guides $build/5_eco_placed.guide
+write_db $build/5_eco_placed.odb
+write_summary $reports/5_eco_repair.summary $figures

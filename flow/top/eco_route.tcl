@@ -1,0 +1,119 @@
+# dcg post-route ECO, route session
+#
+# Routes the database that eco.tcl wrote (5_eco_placed.odb, with its changed
+# nets unrouted and their guides) in a session of its own, and repairs the
+# grid's via stacks that the router shorted.
+# The first hub-feed pass (scratch run top-hub-3) routed in the repair's own
+# session and stopped twelve minutes in with DRT-1231, a pin without an access
+# point on a register whose nets the ECO had not touched; routed again in that
+# session, whose router kept its half-done work, it ended with 2,055 markers.
+# So the route has a session of its own, and eco_route.sh, which runs it,
+# starts a new one from the same database when it stops so, with every net of
+# the stopping pin's cell unrouted as well. ECO_UNROUTE_PINS names a file of
+# such pins, one a line, which may be empty.
+
+source [file join [file dirname [info script]] .. common asap7.tcl]
+set build $::env(TOP_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+read_db $build/5_eco_placed.odb
+read_guides $build/5_eco_placed.guide
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# Figures of the repair session
+set figures {}
+set stream [open $reports/5_eco_repair.summary]
+while {[gets $stream line] >= 0} {
+  if {![regexp {^(\S+) (.*)$} $line -> name value]} {
+    error "eco_route: unparsed line in 5_eco_repair.summary: $line"
+  }
+  dict set figures $name $value
+}
+close $stream
+if {![dict exists $figures eco_cells]} {
+  error "eco_route: 5_eco_repair.summary has no eco_cells"
+}
+
+# Unroute the cells of the pins that stopped an earlier route session
+set pins {}
+set stream [open $::env(ECO_UNROUTE_PINS)]
+while {[gets $stream line] >= 0} {
+  if {[string trim $line] ne ""} {
+    lappend pins [string trim $line]
+  }
+}
+close $stream
+set unrouted_again 0
+foreach pin $pins {
+  set cut [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+  if {$cut < 1 || $inst eq "NULL"} {
+    error "eco_route: no cell for pin $pin"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted_again
+    }
+  }
+}
+puts "eco_route: [llength $pins] pins named by earlier sessions, $unrouted_again nets unrouted with them"
+dict set figures route_sessions [expr {[llength $pins] + 1}]
+dict set figures nets_unrouted_for_access $unrouted_again
+
+proc route_eco {reports name args} {
+  utl::teeStringBegin
+  detailed_route -output_drc $reports/$name.rpt -drc_report_iter_step 5 -verbose 1 -repair_pdn_vias M3 {*}$args
+  set route_log [utl::teeStringEnd]
+  set counts [lmap {- count} [regexp -all -inline -line {Number of violations = (\d+)} $route_log] {set count}]
+  if {![llength $counts]} {
+    error "eco_route: no violation count in the detailed route's report"
+  }
+  set removed 0
+  regexp -line {Removed (\d+) pdn vias on layer M3} $route_log -> removed
+  puts "eco_route: violations by iteration: [join $counts {, }]; $removed grid vias removed on M3"
+  return [list [lindex $counts end] $removed]
+}
+lassign [route_eco $reports 5_eco_drc -droute_end_iter 5] violations removed
+dict set figures pdn_vias_removed $removed
+dict set figures router_violations_before_via_repair $violations
+
+# Count the markers again
+# The router counts its markers before it removes the vias, so a second pass
+# over the repaired database gives the figure that stands.
+if {$removed > 0} {
+  lassign [route_eco $reports 5_eco_drc_after -droute_end_iter 1] violations removed_after
+  dict set figures pdn_vias_removed [expr {$removed + $removed_after}]
+}
+dict set figures router_violations $violations
+
+# Find unrouted nets
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    puts "eco_route: [$net getName] has no wire"
+    incr unrouted
+  }
+}
+dict set figures unrouted_nets $unrouted
+write_db $build/5_eco.odb
+set summary [open $reports/5_eco.summary w]
+dict for {name value} $figures {
+  puts $summary "$name $value"
+}
+close $summary
+
+# Stop on a route that did not close
+if {$violations > 0} {
+  error "eco_route: detailed routing ended with $violations violations"
+}
+if {$unrouted} {
+  error "eco_route: $unrouted nets without wires"
+}
