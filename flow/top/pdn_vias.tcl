@@ -21,12 +21,12 @@ set stage [expr {[info exists ::env(PDN_VIAS_STAGE)] ? $::env(PDN_VIAS_STAGE) : 
 switch -- $stage {
   route {
     set source 5_route.odb
-    set report_names {5_route_drc.rpt}
+    set report_name 5_route_drc.rpt
     set output 5_vias
   }
   eco {
     set source 5_eco.odb
-    set report_names {5_eco_drc_after.rpt 5_eco_drc.rpt}
+    set report_name 5_eco_drc.rpt
     set output 5_eco_vias
   }
   default {
@@ -38,16 +38,12 @@ read_db $build/$source
 set block [ord::get_db_block]
 
 # Read the router's markers
-# The ECO's second routing session, after its own via repair, writes the
-# later report; its first session's stands when there was none.
-set report ""
-foreach name $report_names {
-  if {[file exists $reports/$name] && ($report eq "" || [file mtime $reports/$name] > [file mtime $report])} {
-    set report $reports/$name
-  }
-}
-if {$report eq ""} {
-  error "pdn_vias: no marker report [join $report_names { or }] in $reports"
+# After the ECO's route the report can name markers whose grid via the router
+# has already removed (-repair_pdn_vias M3); the search below names each of
+# those as a marker without a via.
+set report $reports/$report_name
+if {![file exists $report]} {
+  error "pdn_vias: no marker report $report"
 }
 set markers {}
 set total 0
