@@ -399,22 +399,25 @@ take the tiles' regressors over one wire and no logic, with 615 ps or more
 of setup slack at SS, while their own paths into the sums have +16 ps or
 more of hold slack at FF without any delay cell. Balanced with the tiles,
 as the tree builder balances them, those one-flop paths took 4,623 of the
-release's 9,503 hold cells. Under the main branch's new clock plan
-(``dcg_hub_feed`` in flow/top/dcg.flow.sdc, off until a routed pass closes
-with it; runs/top_hub_pass.rst), the hub's gate is fed from the
-branch buffer above the leaf that the builder gave it, and the hub's
-registers arrive about 60 ps earlier at SS and 45 ps at FF than the
-balanced tree put them: at the tree stage of ``top-hub-3`` its entry
-registers at 336.6 ps mean at SS and 205.4 ps at FF, about 72 and 52 ps before
-the mean over every register (the tiles' taken at their pins plus the
-insertion that make-signoff-6 measured flat), while the top's port registers stay within
-the specification's 50 ps of that mean (sample port registers -10.7 to
-+34.9 ps at SS, code registers -0.3 to +31.5 ps). The window for the
-hub is bounded below by its paths into the rest of the top and by setup
-into it: the reset synchronizer's paths into the increments, which hold
-repair for the tiles' reset pins had delayed, now leave the tiles' resets
-on a branch of their own. The flow's port reference counts the tiles'
-registers too, since sign-off's mean, read flat, is mostly theirs.
+release's 9,503 hold cells. Under the clock plan switch (``dcg_hub_feed``
+in flow/top/dcg.flow.sdc, off; runs/top_hub_pass.rst), the hub's gate is fed
+from the branch buffer above the leaf that the builder gave it, and the
+hub's registers arrive about 60 ps earlier at SS and 45 ps at FF than the
+balanced tree put them. A routed pass with it (scratch run ``top-eco-5``)
+kept 5,460 hold cells, 353 of them on the entry registers, but failed
+sign-off's clocks and slack groups. Sign-off times the top with the tiles'
+views, so its port budgets and its 50 ps window for the port registers
+count from the mean over the top's own 7,278 ``clk`` registers, not over
+the flat chip. The hub is 5,690 of them and pulls that mean early with it
+(384.1 ps at SS against 412.8 in the release), while the port registers
+stayed on their trunks: the sample and error banks behind the register
+tree's seven delay buffers, the code bank behind its gate and two delay
+buffers on a leaf shared with tiles, up to 96 ps after the mean at SS. The
+plan for the switch is therefore to move those trunks with the hub, so that
+the port registers sit within the window of the new mean (judged at global
+route in ``top-hub-4`` to ``-9``, runs/top_hub_pass.rst), and to keep the
+paths from the top's banks into the tiles, which then launch earlier, in
+view.
 
 Size
 ----

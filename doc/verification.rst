@@ -420,6 +420,9 @@ Known gaps in these checks:
   build of the top takes about four minutes.
 * Flat timing reads the top's constraints, whose port budgets count from the
   mean arrival of every register of the flat chip, the tiles' included. The
-  sign-off tool leaves the tiles out, so the budgets differ slightly.
+  sign-off tool leaves the tiles out, so the budgets differ: by a few ps in
+  the release, where the top's mean lay within 4 ps of the flat one, but by
+  36 ps at FF with the hub fed early (``top-final-hub5``), where flat timing
+  read +5.5 ps of hold on the sample inputs and sign-off -5.6 ps.
 * The activity for the idle power ratio comes from a simulation without
   delays, so glitch power is not counted.

@@ -102,7 +102,7 @@ handoff-top: handoff-tile
 	  grep -v '^set_driving_cell ' flow/constraints/dcg.func.sdc > $(HANDOFF_WORK)/view_sdc/dcg.func.sdc && \
 	  cp flow/constraints/dcg.clocks.sdc $(HANDOFF_WORK)/view_sdc/,top SDC without drivers)
 	$(call handoff_step,$(call handoff_liberty,top,dcg,HANDOFF_SOURCE=$(TOP_BUILD)/6_final.odb \
-	  HANDOFF_SPEF=$(TOP_BUILD)/6_final.spef HANDOFF_SDC=flow/top/dcg.flow.sdc DCG_TILE_VIEWS=$(abspath $(TILE_BUILD))/views \
+	  HANDOFF_SPEF=$(TOP_BUILD)/6_final.spef HANDOFF_SDC=flow/top/dcg.flow.sdc \
 	  DCG_FUNC_SDC=$(abspath $(HANDOFF_WORK))/view_sdc/dcg.func.sdc \
 	  HANDOFF_TILE_VIEW=$(HANDOFF_TILE)/dcg_tile_$$view,$(HANDOFF_WAIT) --label "handoff: top model" || exit 1;),top models)
 	$(call handoff_step,$(call handoff_spef,top,dcg,$(TOP_BUILD)/6_final.spef,$(TOP_BUILD)/6_final.odb,\

@@ -8,8 +8,7 @@ TILE_KIT_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_22
                asap7sc7p5t_28_SL_220121a.gds)
 TILE_KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 TILE_STREAM_SCRIPTS = $(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/util/def2stream.py
-TILE_VIEWS = $(addprefix $(TILE_BUILD)/views/,dcg_tile.lef dcg_tile_ss.lib dcg_tile_tt.lib dcg_tile_ff.lib \
-	dcg_tile_ss.clock dcg_tile_tt.clock dcg_tile_ff.clock)
+TILE_VIEWS = $(addprefix $(TILE_BUILD)/views/,dcg_tile.lef dcg_tile_ss.lib dcg_tile_tt.lib dcg_tile_ff.lib)
 
 .PHONY: tile-cts tile-route tile-final
 

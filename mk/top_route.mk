@@ -9,8 +9,7 @@ TOP_OPENROAD = $(call top_openroad,$(TOP_THREADS))
 TOP_LATE_COMMON = $(TOP_CONFIG_INPUTS) $(TOP_ROOT)/flow/top/corners.tcl $(TOP_ROOT)/flow/top/upper_rc.tcl \
 	$(TOP_ROOT)/flow/top/legalize.tcl $(TOP_ROOT)/flow/top/dcg.flow.sdc $(wildcard $(TOP_ROOT)/flow/constraints/dcg.*.sdc) \
 	$(TOP_ROOT)/flow/common/asap7.tcl $(TOP_ROOT)/flow/common/checks.tcl \
-	$(DCG_TILE_VIEWS)/dcg_tile_ss.lib $(DCG_TILE_VIEWS)/dcg_tile_ff.lib \
-	$(DCG_TILE_VIEWS)/dcg_tile_ss.clock $(DCG_TILE_VIEWS)/dcg_tile_ff.clock
+	$(DCG_TILE_VIEWS)/dcg_tile_ss.lib $(DCG_TILE_VIEWS)/dcg_tile_ff.lib
 TOP_KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 TOP_KIT_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)

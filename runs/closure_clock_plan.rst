@@ -302,3 +302,14 @@ from 485 to 631.
 
 The routed pass that followed from ``top-hub-3`` stopped in the post-route
 ECO (runs/top_hub_pass.rst), so the switch is off on the main branch.
+
+Correction, from the later sign-off run ``top-signoff-hub5``
+(runs/top_hub_pass.rst): sign-off's clocks and slack groups time the top
+with the tiles' views, and their mean is the top's own registers', not the
+flat chip's. The premise of ``top-hub-1``'s port reference above ("the flat
+mean that sign-off uses") was wrong; with the hub fed early, the flow's
+reference stood 30 ps (SS) to 36 ps (FF) after sign-off's, and the port
+registers fell outside sign-off's 50 ps window. That reference and the
+tile views' register and insertion files that fed it are taken out of the
+flow, which again times its ports against ``at_mean_arrival``, as sign-off
+does.

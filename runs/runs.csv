@@ -137,3 +137,12 @@ top-drc-seed5,2026-12-23,top,signoff,,,,,0,,,"signoff run --only drc --seed 5 -j
 top-drc-seed6,2026-12-23,top,signoff,,,,,0,,,"signoff run --only drc --seed 6 -j 4 on top-final-10: drc PASS on 231 of 1,152 windows, 216,918 markers in the 18 set-aside rules not judged; 46 min; with top-signoff-14 and seeds 1 to 5, 623 distinct windows (runs/drc_windows.csv)"
 top-drc-seed7,2026-12-23,top,signoff,,,,,0,,,"signoff run --only drc --seed 7 -j 4 on top-final-10: drc PASS on 231 of 1,152 windows, 212,952 markers in the 18 set-aside rules not judged; 42 min; with top-signoff-14 and seeds 1 to 6, 653 distinct windows (runs/drc_windows.csv)"
 top-hub-3-route,2026-12-23,top,route,17.2,0.0,-8.2,0,,,,"top-hub-3 carried on by hand: detailed route 43 min at 14 threads (28 markers on M3, all removed by the grid-via stage), extraction before the ECO setup +17.2 ps SS and hold -8.2 ps FF; ECO added 1,069 hold cells, its route stopped on DRT-1231 and, retried in the same session, ended with 2,055 markers; no final database"
+top-eco-5,2026-12-23,top,eco,17.2,0.0,-8.2,,3,,,"ECO in sessions of its own on top-hub-3-route's database (8 threads): repair 3.5 min, 1,069 hold cells and 5 slew buffers, 1,074 cells, 2,040 nets; route session 1 stopped on DRT-1231 after 19 min, session 2 with that register's 5 nets unrouted routed in 55 min (peak 27.7 GB), markers 2812, 236, 200, 7, 3, the router removing the 3 grid vias under the last; a second route in that session counted the same 3 shorts twice where no supply shape was left (45 min), so that pass was taken out; figures before the repair"
+top-final-hub5,2026-12-23,top,final,17.1,0.0,8.2,,,8265.3,59930,"final stage and GDS of top-eco-5 (scratch, release placement and tile-final-7): 5,460 cells named by hold repair (release 9,503), 353 on the entry registers' D (4,623); 13.3% SLVT; flat timing (project script) func setup +17.1 ps SS, hold +5.5 ps FF in both modes; top clk registers 335.6 to 480.4 ps at SS; no sign-off run but clocks, slack, electrical and corners (top-signoff-hub5)"
+top-signoff-hub5,2026-12-23,top,signoff,17.1,,-5.6,,,,,"signoff run --only clocks,slack,electrical,corners -j 1 on top-final-hub5: FAIL; corners pass; electrical scan_out[4] 356.5 ps at SS against 320; slack hold -5.6 ps at FF on sample_data[78] (67 endpoints, -183.6 ps in all), setup +17.1 ps; clocks port registers up to 96.3 ps from the mean of the top's own clk registers at SS (701 of 1,128 over 50 ps), 82.8 at TT, 75.9 at FF; the mean is 384.1 ps at SS over the top's 7,278 registers, not the flat 419.8 that the flow's reference assumed"
+tile-final-8,2026-12-23,tile,final,166.0,0.0,5.5,0,0,2220.7,15144,"make-signoff-7: clean clone of 8fd28bf (dcg_hub_feed 1); the tile to GDS with the figures of tile-final-7"
+tile-signoff-15,2026-12-23,tile,signoff,166.0,0.0,5.5,,0,2220.7,15144,"make-signoff-7: signoff run -j 4 on tile-final-8: SIGNOFF PASS dcg_tile, 27 groups"
+make-signoff-7,2026-12-23,both,signoff,,,,,,,,"clean clone of 8fd28bf: vectors, tile-final and top-grt there, make signoff after a fast-forward to 93f3019 and to f619e3a during its detailed route (ECO and grid-via scripts only): tile as tile-final-8; top global route as top-hub-3 to the figure (+32.5 ps, -21.9 ps, TNS -1,781.0 ps); detailed route killed for memory at 44.5 GB in its eighth pass with top-signoff-hub5 beside it; markers by pass 23,717, 4,798, 4,113, 374, 93, 56, 54 against top-hub-3's 23,717, 4,785, 4,137, 410, 103, 42, 30; not restarted, since top-signoff-hub5 fails on the design it builds"
+top-hub-4,2026-12-23,top,grt,-16.4,-310.1,-13.4,0,,,,"hub feed with the ports against at_mean_arrival as in sign-off, 5 threads: port registers 398.5 to 444.1 ps at SS on placement parasitics, mean 353.1, 1,095 over 50 ps (554 at FF); hold cells 2,939 after the tree, 6,441 after global route; setup misses on scan_enable into the register file"
+top-hub-5,2026-12-23,top,grt,-48.8,-2294.6,-11.9,0,,,,"top-hub-4 with 2 of the register tree's 7 trunk delay buffers taken out: port registers 362.4 to 440.8 ps at SS, mean 349.3, 904 over (395 at FF); hold cells 2,239 / 4,847; setup misses on scan_enable into the register file"
+top-hub-6,2026-12-23,top,grt,1.3,0.0,-5.5,0,,,,"top-hub-4 with 3 of 7 trunk delay buffers out: port registers 344.7 to 440.8 ps at SS, mean 347.5, 832 over (372 at FF), all of them the code bank's; hold cells 1,906 / 6,049"

@@ -66,3 +66,269 @@ session, whose router may keep state from the stopped run. Next:
 
 The clock plan switch stays 0 on the main branch until such a pass closes,
 so that ``make signoff`` still builds the release's tree.
+
+
+ECO in sessions of its own (``top-eco-5``)
+------------------------------------------
+
+The ECO was split (flow/top/eco.tcl, eco_route.tcl, eco_route.sh): the
+repair session writes the repaired, filled database with its guides
+(``5_eco_placed.odb``), and the route runs in a session of its own; a route
+session that stops with ``DRT-1231`` is followed by a new one from the same
+database with the stopping pin's cell unrouted as well, at most four. Scratch
+run ``top-eco-5`` ran these scripts on ``top-hub-3``'s routed and extracted
+database (the same ``5_vias.odb`` and ``5_route.spef``), 8 threads, with a
+second pass beside it on its first stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Time
+     - Result
+   * - repair
+     - 3.5 min
+     - the same repair as before, to the cell: 18 slew misses (5 buffers),
+       hold from -8.2 ps (TNS -26.8 ps) to the 15 ps margin with 1,069 hold
+       cells; 1,074 cells added, resized or moved, 2,040 nets unrouted
+   * - route 1
+     - 19 min
+     - stopped 80% into the first pass with ``DRT-1231`` on
+       ``u_reduction/g_entry[73].entry_pos[4]$_DFF_P_/SE``, as in the
+       repair's own session: the stop does not come from a session's state
+   * - route 2, that register's 5 nets unrouted too
+     - 55 min (49 in the router), peak 27.7 GB
+     - markers by pass 2,812, 236, 200, 7, 3; the router removed the 3 grid
+       vias under the last three (shorts on M3 against VDD and VSS)
+   * - a second route in that session, to count again
+     - 45 min
+     - 6 markers: the same three shorts, each twice, where the database no
+       longer held any supply shape (the grid-via stage found no via under
+       any of them); the router had counted on its own copy of the removed
+       vias. This pass is taken out of eco_route.tcl: the last markers are
+       sorted as the route stage sorts them, and those on M3 against a
+       supply go to the grid-via stage
+   * - final stage and GDS
+     - 6 min
+     - merged with no warning but the DEF units note
+
+Measured on its final database (``top-final-hub5``, with the release tile
+``tile-final-7``), by the project's scripts, not by sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release (``top-final-10``)
+     - ``top-eco-5``
+   * - cells named by hold repair (scripts/hold_cells.tcl)
+     - 9,503
+     - 5,460
+   * - of them on the entry registers' ``D``
+     - 4,623
+     - 353
+   * - of them on the sample inputs (input buffers and ``port_data`` ``D``)
+     - 2,546
+     - 2,546
+   * - flat setup at SS, func (metrics-flat-timing)
+     - +9.1 ps
+     - +17.1 ps
+   * - flat hold at FF, func and shift
+     - +5.5 ps
+     - +5.5 ps
+   * - top's ``clk`` registers at SS (metrics-clock)
+     - 335.6 to 458.3 ps
+     - 335.6 to 480.4 ps
+   * - tile clock pins at SS
+     - 203.1 to 229.4 ps
+     - 212.9 to 258.7 ps
+   * - flat mean over all 41,806 registers at SS / FF
+     - 416.6 / 270.2 ps
+     - 419.8 / 274.2 ps
+
+The hold cells fall by 4,043 and those on the entry registers by 4,270,
+which is the aim of the clock plan; the sample inputs' share does not move.
+The top's own registers spread wider (144.8 ps at SS against 122.7 ps), and
+The top's own registers spread wider (144.8 ps at SS against 122.7 ps), and
+so do the tile clock pins (45.8 ps against 26.3 ps).
+
+Sign-off's groups on ``top-eco-5`` (``top-signoff-hub5``)
+---------------------------------------------------------
+
+``signoff run signoff/dcg.toml -j 1 --only clocks,slack,electrical,corners``
+on that final database, in a clean clone whose build folder pointed at it
+(the release tile and its report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - corners
+     - pass, 11 of 11
+   * - electrical
+     - **fail**: ``scan_out[4]`` at 356.5 ps at SS, 349.9 at TT and 346.7 at
+       FF against 320, in both modes; the other 7 items pass
+   * - slack
+     - **fail**: hold at FF -5.6 ps in both modes, ``sample_data[78]`` to
+       ``u_sample_bank/port_data[78]``, 67 of 16,988 endpoints, -183.6 ps
+       in all; setup +17.1 ps at SS
+   * - clocks
+     - **fail**: port registers over 50 ps from the mean of ``clk``: 96.3 ps
+       at SS (701 of 1,128 over), 82.8 at TT (386), 75.9 at FF (281), the
+       worst ``u_code_bank/code[155]`` at 480.4 ps against a mean of
+       384.1 ps at SS
+
+The cause of both timing failures is one wrong premise in the flow's port
+reference (``::dcg_flow_reference`` in flow/top/dcg.flow.sdc). It assumed
+that sign-off times the top flat, so that its mean arrival is mostly the
+tiles' registers (419.8 ps at SS over all 41,806). Sign-off's ``slack`` and
+``clocks`` groups time the top with the tiles' views, as their notes say
+("timed by the project's Liberty views as given, not flat"), and
+``at_mean_arrival`` there leaves the tiles out. Their mean is the top's own
+7,278 ``clk`` registers: 384.1 ps at SS and 254.3 ps at FF, the values
+that make-signoff-6's sign-off run reported too (412.8 ps at SS), where the
+two means lay within 4 ps of each other. The flow chose its reference
+register at 413.9 ps at SS and 269.6 ps at FF (each within 2.9 ps); in
+sign-off's hold report at FF the reference register's clock
+(``u_reduction/g_entry[32].entry_neg[5]``) arrives at 233.2 ps, 36 ps
+earlier, so the ECO's hold repair of the sample inputs, 15 ps in hand
+against the flow's reference, fell short by up to 5.6 ps against
+sign-off's.
+
+The hub is 5,690 of those 7,278 registers, so feeding it early pulls the
+mean with it, while the port registers stay on the register tree's late
+trunk (arrivals from ``top-signoff-hub5``'s timing at SS, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Earliest
+     - Mean
+     - Latest
+   * - accumulators, ``value``
+     - 1,600
+     - 352.4
+     - 363.3
+     - 390.0
+   * - reduction, ``entry_pos`` and ``entry_neg``
+     - 2,560
+     - 356.5
+     - 376.5
+     - 393.5
+   * - reduction, ``increment`` and ``sum``
+     - 1,520
+     - 352.6
+     - 364.4
+     - 391.5
+   * - code bank, ``code`` (output ports)
+     - 832
+     - 426.9
+     - 446.6
+     - 480.4
+   * - sample bank, ``port_data`` (input ports)
+     - 256
+     - 394.0
+     - 430.8
+     - 458.0
+   * - error bank, ``port_sign`` (input ports)
+     - 16
+     - 435.9
+     - 437.0
+     - 437.8
+   * - all 7,278
+     -
+     - 335.6
+     - 384.1
+     - 480.4
+
+The port registers span 86.4 ps at SS (394.0 to 480.4), so they fit the
+100 ps window only if their trunk moves earlier with the hub: against the
+new mean they must move by 58 to 75 ps at SS and 33 to 70 ps at FF (the
+mean itself follows by a fifth of the move, as they are 1,488 of the 7,278
+registers). The register tree's trunk holds seven delay buffers
+(``delaybuf_3_clk`` to ``delaybuf_9_clk``, about 14 ps each at FF) that
+the tree builder put in to balance it against the tiles. The next section
+judges taking some out, at global route.
+
+The ``scan_out[4]`` miss is a separate one: no earlier pass had it, and it
+was not traced here.
+
+The project's flat-timing script, which times the ports against the mean
+over every register of the flat chip, read +5.5 ps of hold on the same
+database: the reference differs from sign-off's by 36 ps at FF here, not a
+few ps as in the release (doc/verification.rst lists this difference).
+
+``make signoff`` of a clean clone at the switch's commit (``make-signoff-7``)
+built the tile and passed its sign-off again (``tile-final-8``,
+``tile-signoff-15``, the figures of ``tile-final-7``), reproduced
+``top-hub-3``'s global route to the figure (setup +32.5 ps, hold -21.9 ps,
+TNS -1,781.0 ps), and then lost its detailed route: the kernel killed it at
+44.5 GB in the router's eighth pass, with the sign-off run above beside it.
+Its passes had gone 23,717, 4,798, 4,113, 374, 93, 56, 54 against
+``top-hub-3``'s 23,717, 4,785, 4,137, 410, 103, 42, 30 at the same 14
+threads, so the router does not repeat exactly after its first pass. The
+pass was not restarted, since sign-off's groups above fail on the design it
+would build.
+
+
+The port registers' trunks, at global route (``top-hub-4`` to ``-6``)
+--------------------------------------------------------------------
+
+Scratch runs of the tree and global-route stages on the release's
+placement (the clean clone's ``3_place.odb`` of ``make-signoff-7``, the same
+as the release's) with the hub feed, 5 threads each, three side by side.
+The flow SDC times the ports against ``at_mean_arrival``, as sign-off does;
+``top-hub-5`` and ``-6`` also take 2 and 3 of the seven delay buffers out of
+the register tree's trunk (``delaybuf_3_clk`` onwards, between the clock
+port's buffer and ``clkbuf_regs_0_clk``) after the tree is built, by a
+script of the run's own (not in the flow). Window: the port registers
+(``code``, ``port_data``, ``port_sign``, ``port_mix``, ``port_rtz``, 1,136)
+against the mean over the top's 7,278 ``clk`` registers, on placement
+parasitics with the tree stage's clock wires on M6, which read about 30 ps
+earlier at SS than extraction; hold cells by scripts/hold_cells.tcl.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Trunk
+     - Port registers at SS, mean; over 50 ps at SS / FF
+     - Hold cells after the tree / global route
+     - End of global route: setup at SS; hold at FF
+   * - ``top-hub-3``
+     - as built; the flow's own reference
+     - (not read)
+     - 1,734 / 4,391
+     - +32.5 ps; -21.9 ps
+   * - ``top-hub-4``
+     - as built
+     - 398.5 to 444.1 ps, 353.1 ps; 1,095 / 554
+     - 2,939 / 6,441
+     - -16.4 ps; -13.4 ps
+   * - ``top-hub-5``
+     - 2 delay buffers out
+     - 362.4 to 440.8 ps, 349.3 ps; 904 / 395
+     - 2,239 / 4,847
+     - -48.8 ps; -11.9 ps
+   * - ``top-hub-6``
+     - 3 delay buffers out
+     - 344.7 to 440.8 ps, 347.5 ps; 832 / 372
+     - 1,906 / 6,049
+     - +1.3 ps; -5.5 ps
+
+Each delay buffer taken out moves the sample and error banks about 15 ps
+earlier at SS. With three out, every sample and error port register lies in
+the window, and the 832 left over it are the code bank's: its gate hangs on
+a leaf of the ``clk`` tree shared with tiles, behind two delay buffers
+(``delaybuf_1_clk``, ``u_code_bank/u_gate/delaybuf_0_clk``), apart from the
+register tree, and arrives up to 441 ps at SS, 94 ps after the mean.
+Against sign-off's reference the sample inputs take more hold cells than
+against the flow's old one (``port_data`` ``D`` 1,360 in ``top-hub-4``
+against 619), and the entry registers' cells rose from 107 to 1,073 with
+the reference alone, which this record has not traced. The setup misses at
+global route of ``top-hub-4`` and ``-5`` are on ``scan_enable`` into the
+register file (its input budget against the new reference), which the
+stage's repair did not close.

@@ -17,12 +17,7 @@ set_load 10 [all_outputs]
 set_max_transition 320 [current_design]
 
 source /opt/signoff/sdc.tcl
-# The flow sees the tiles as macros, whose registers this mean leaves out, and names its own reference (flow/top/dcg.flow.sdc).
-if {[info commands ::dcg_flow_reference] ne ""} {
-  set clk_ref [::dcg_flow_reference clk]
-} else {
-  set clk_ref [at_mean_arrival clk]
-}
+set clk_ref [at_mean_arrival clk]
 set pclk_ref [at_mean_arrival pclk]
 
 # Sample port, west edge

@@ -43,7 +43,6 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-
 write_timing_model -library_name dcg_tile_$view -cell_name dcg_tile $views/dcg_tile_$view.model.lib
 
 # Correct the model for on-chip variation
@@ -140,23 +139,3 @@ close $corrections
 exec python3 [file dirname [info script]]/../../scripts/view_ocv.py $views/dcg_tile_$view.model.lib \
   $views/dcg_tile_$view.ocv $views/dcg_tile_$view.lib >@ stdout 2>@ stderr
 puts "abstract: $views/dcg_tile_$view.lib from $source"
-
-# Record the registers and their mean insertion at this corner
-# Sign-off reads the top flat, and its port budgets count from the mean clock
-# arrival over every register, 16 tiles' among them. The top's flow sees each
-# tile as a macro, which that mean leaves out, so it weights each tile's clock
-# pin by these (flow/top/dcg.flow.sdc). The model above has no driver on its
-# clock port; the insertion is taken behind the tile's own SDC driver, which
-# read within 6 ps of flat timing in make-signoff-6 (195.9 ps at SS against
-# about 201.6, 115.7 at FF against about 118), where the bare port read 18 ps
-# early at SS.
-if {$::clock_tree_built} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
-  set registers [dict size [dict get [::clock_arrival::latencies] clk]]
-  set insertion [mean_clock_arrival clk]
-  set clock_file [open $views/dcg_tile_$view.clock w]
-  puts $clock_file "registers $registers"
-  puts $clock_file [format "insertion_ps %.3f" $insertion]
-  close $clock_file
-  puts [format "abstract: %d registers, mean insertion %.1f ps at %s" $registers $insertion $corner]
-}

@@ -32,24 +32,25 @@ check (`check-top-floorplan`), which `make signoff` does not run, passed on
 the pass's final database: die 316.008 x 358.560 um, aspect 0.88, channels
 and strips 11.844 to 11.952 um, every scan flop on a chain.
 
-After the release: the main branch carries a new clock plan for the top
-(flow/top/dcg.flow.sdc, switch `dcg_hub_feed`, off by default): the hub's clock gate is
-fed from the clock branch above its leaf, the tiles' resets get a branch of
-their own, the flow times the ports against the mean over every register,
-the tiles' included, as sign-off does, and the global-route stage reads its
-SDC on its own parasitics. On the release's placement this took the hold
-cells after global route from 8,531 to 4,391 with setup at +32.5 ps
-(scratch run top-hub-3; runs/closure_clock_plan.rst, section Hub feed).
-Carried on by hand through route and extraction, it reached setup +17.2 ps
-at SS and hold -8.2 ps at FF before the post-route ECO (the release:
-+8.2 and -20.1 ps), but the ECO's route stopped on a pin without an access
-point and, run again, ended with 2,055 markers (runs/top_hub_pass.rst). So
-the switch is off, `make signoff` still builds the release's tree, and no
-figure of this README comes from the new plan. Two changes apply either way:
-the global-route stage reads its SDC on the global route's parasitics,
-since the port reference is chosen as the SDC is read, and the tile's view
-stage writes each corner's register count and mean insertion beside the
-view. Neither has been through a `make signoff` yet.
+After the release: the main branch carries a second clock plan for the top
+(flow/top/cts.tcl, switch `dcg_hub_feed` in flow/top/dcg.flow.sdc, off): the
+hub's clock gate is fed from the clock branch above its leaf, so that the
+hub is clocked ahead of the tiles that launch into it, and the tiles'
+resets get a branch of their own. Taken through route, the post-route ECO
+and extraction on the release's placement (scratch runs top-hub-3 and
+top-eco-5, runs/top_hub_pass.rst), it left 5,460 hold cells against the
+release's 9,503 (353 on the entry registers against 4,623) with setup at
++17.1 ps, but sign-off's clocks, slack and electrical groups failed on that
+database (top-signoff-hub5): sign-off counts the port budgets and the port
+registers' 50 ps window from the mean over the top's own registers, which
+the hub pulls early, while the port registers stay on their later trunks
+(up to 96 ps after that mean at SS). So the switch is off, `make signoff`
+builds the release's tree, and no figure of this README comes from the new
+plan; moving the port registers' trunks with the hub is being judged at
+global route (top-hub-4 to -9). The post-route ECO now routes in sessions
+of its own and starts a new one when the router stops on a pin without an
+access point (flow/top/eco_route.sh), and the global-route stage reads its
+SDC on its own parasitics; neither has been through a `make signoff` yet.
 
 The views for chip integration come from this pass's databases: `make
 handoff` (run handoff-6, runs/handoff.rst) wrote GDS, LEF, Liberty late and
@@ -84,8 +85,9 @@ Open items:
   not met in the release: 9,503 of its 63,963 cells (runs/top_pass6.rst,
   section Hold cells), half of them on the tiles' paths into the reduction's
   entry registers, which the hub clocked after the tiles launched. The hub
-  feed above halves the cells at global route; its routed pass stopped in
-  the post-route ECO, so a pass with it is still to be made.
+  feed above takes them to 5,460 on a routed database, which fails
+  sign-off's port-register window; a pass that meets it is still to be
+  made.
 - Setup at SS is met by +9.1 ps; the last paths are entry registers three
   wire buffers from their adder (runs/top_pass5.rst, section Setup margin).
 - The views' inputs read 3 to 19 ps pessimistic against flat timing (the
