@@ -253,8 +253,12 @@ registers). The register tree's trunk holds seven delay buffers
 the tree builder put in to balance it against the tiles. The next section
 judges taking some out, at global route.
 
-The ``scan_out[4]`` miss is a separate one: no earlier pass had it, and it
-was not traced here.
+The ``scan_out[4]`` miss is a separate one. In both the release and
+``top-eco-5`` one BUFx16f (``wire2672``) at (297.2, 117.5) um drives the
+port's pin at (164.7, 0) um, about 250 um of wire; the release's route kept
+its slew under 320 ps, this one did not, and the ECO's slew repair, which
+reads the flow's limit of 250 ps on outputs, did not act on it. Why not was
+not traced.
 
 The project's flat-timing script, which times the ports against the mean
 over every register of the flat chip, read +5.5 ps of hold on the same

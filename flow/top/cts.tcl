@@ -52,7 +52,7 @@ set strays [leaf_cluster_strays]
 # unconnected like the builder's own, so that the leaf's tiles keep their
 # arrival: moved instead, they took the tiles' pins from 17 to 36 ps apart at
 # SS (scratch run top-hub-1).
-proc feed_gate_from_branch {gate} {
+proc feed_gate_from_branch {gate {extra 0}} {
   set block [ord::get_db_block]
   set icg [$block findInst $gate]
   if {$icg eq "NULL"} {
@@ -80,7 +80,11 @@ proc feed_gate_from_branch {gate} {
   lassign [$icg getLocation] x y
   set input $branch
   set index 0
-  foreach buffer $chain {
+  set copies $chain
+  for {set k 0} {$k < $extra} {incr k} {
+    lappend copies [lindex $chain end]
+  }
+  foreach buffer $copies {
     set copy [odb::dbInst_create $block [$buffer getMaster] [file dirname $gate]/feedbuf_$index]
     [$copy findITerm A] connect $input
     set input [odb::dbNet_create $block [file dirname $gate]/feednet_$index]
@@ -98,12 +102,114 @@ proc feed_gate_from_branch {gate} {
     [[lindex $chain end] findITerm Y] disconnect
     odb::dbNet_destroy $last
   }
-  puts "cts: $gate fed from [$branch getName] instead of [$leaf getName] through [llength $chain] delay buffers beside it"
-  return [list [$leaf getName] [$branch getName] [llength $chain]]
+  puts "cts: $gate fed from [$branch getName] instead of [$leaf getName] through [llength $copies] delay buffers beside it"
+  return [list [$leaf getName] [$branch getName] [llength $copies]]
 }
 set hub_feed {{} {} 0}
 if {$::dcg_hub_feed} {
-  set hub_feed [feed_gate_from_branch u_hub_gate/u_gate/u_icg]
+  set hub_feed [feed_gate_from_branch u_hub_gate/u_gate/u_icg $::dcg_hub_feed_extra]
+}
+
+# Move the port registers' trunks with the hub
+# Sign-off counts the port budgets and the port registers' 50 ps window from
+# the mean over the top's own registers, and the hub's 5,690 of the 7,278
+# pull it early with them: on the first routed pass with the hub fed
+# (top-signoff-hub5) the port registers lay up to 96 ps after it at SS.
+# The sample and error banks hang on the register tree, whose trunk from the
+# clock port's buffer holds seven delay buffers that the builder put in to
+# balance it against the tiles; each taken out moves them about 15 ps
+# earlier at SS. The code bank's gate hangs on a leaf of the tiles' tree
+# behind two delay buffers (one shared with another sink), and is fed from
+# that leaf directly. Two more copies of the delay buffer on the hub's feed
+# then bring the mean back between them: on placement parasitics the port
+# registers lay from -27.6 to +29.4 ps of the mean at SS and from -6.2 to
+# +33.1 ps at FF (scratch run top-hub-11, runs/top_hub_pass.rst).
+proc shorten_trunk {root count} {
+  if {$count == 0} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set inst [$block findInst $root]
+  if {$inst eq "NULL"} {
+    error "cts: no $root"
+  }
+  set chain {}
+  set net [[$inst findITerm A] getNet]
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match delaybuf* [$driver getName]]} break
+    if {[llength [$net getITerms]] != 2} {
+      error "cts: [$net getName] in the trunk before $root has [llength [$net getITerms]] pins"
+    }
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  if {[llength $chain] < $count} {
+    error "cts: only [llength $chain] delay buffers before $root, $count to take out"
+  }
+  set first [lindex $chain end-[expr {$count - 1}]]
+  set input [[$first findITerm A] getNet]
+  set pin [$inst findITerm A]
+  set old [$pin getNet]
+  $pin disconnect
+  foreach buffer [lrange $chain end-[expr {$count - 1}] end] {
+    set out [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$out ne $old} {
+      odb::dbNet_destroy $out
+    }
+  }
+  odb::dbNet_destroy $old
+  $pin connect $input
+  puts "cts: $root fed from [$input getName]: $count of its [llength $chain] delay buffers taken out"
+  return $count
+}
+proc feed_gate_from_leaf {gate} {
+  set block [ord::get_db_block]
+  set icg [$block findInst $gate]
+  if {$icg eq "NULL"} {
+    error "cts: no gate $gate"
+  }
+  set pin [$icg findITerm CLK]
+  set chain {}
+  set net [$pin getNet]
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match *delaybuf* [$driver getName]]} break
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  if {![llength $chain]} {
+    error "cts: no delay buffer before $gate"
+  }
+  $pin disconnect
+  $pin connect $net
+  set removed 0
+  foreach buffer [lreverse $chain] {
+    set out [[$buffer findITerm Y] getNet]
+    if {[llength [$out getITerms]] > 1} break
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+    incr removed
+  }
+  puts "cts: $gate fed from [$net getName] past [llength $chain] delay buffers, $removed of them taken out"
+  return [llength $chain]
+}
+set trunk_cut 0
+set code_gate_bypassed 0
+if {$::dcg_hub_feed} {
+  set trunk_cut [shorten_trunk clkbuf_regs_0_clk $::dcg_regs_trunk_cut]
+  set code_gate_bypassed [feed_gate_from_leaf u_code_bank/u_gate/u_icg]
 }
 
 # Give the tiles' resets a branch of their own
@@ -234,6 +340,8 @@ dict set clock stray_sinks_moved [lindex $strays 0]
 dict set clock stray_sinks_buffered [lindex $strays 1]
 dict set clock stray_buffers [lindex $strays 2]
 dict set clock hub_gate_delay_buffers_moved [lindex $hub_feed 2]
+dict set clock register_trunk_delay_buffers_out $trunk_cut
+dict set clock code_gate_delay_buffers_bypassed $code_gate_bypassed
 dict set clock tile_reset_buffers_removed $reset_buffers_removed
 write_summary $reports/4_cts.summary [dict merge $figures $clock]
 

@@ -13,6 +13,14 @@
 # stays 0 until the port registers' trunks move with the hub.
 # The clock tree stage reads it from here.
 set ::dcg_hub_feed 0
+# With the switch at 1 the port registers' trunks move with the hub
+# (flow/top/cts.tcl): delay buffers taken out of the register tree's trunk,
+# the code bank's gate fed from its leaf, and more copies of the delay buffer
+# on the hub's feed, to centre the port registers on the mean. Judged after
+# the tree on placement parasitics only (top-hub-11, runs/top_hub_pass.rst);
+# its global route was started but not read, and it has not been routed.
+set ::dcg_regs_trunk_cut 3
+set ::dcg_hub_feed_extra 2
 
 # Place and repair against func with the scan controls free, so that shift paths get hold repair too.
 set scan_controls_free 1
