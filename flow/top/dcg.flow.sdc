@@ -12,7 +12,7 @@
 # their trunks (up to 96 ps from that mean at SS, against 50). The switch
 # stays 0 until the port registers' trunks move with the hub.
 # The clock tree stage reads it from here.
-set ::dcg_hub_feed 0
+set ::dcg_hub_feed 1
 # With the switch at 1 the port registers' trunks move with the hub
 # (flow/top/cts.tcl): delay buffers taken out of the register tree's trunk,
 # the code bank's gate fed from its leaf, and more copies of the delay buffer
