@@ -46,7 +46,7 @@ set strays [leaf_cluster_strays]
 # launched into them: 4,623 of make-signoff-6's 9,503 hold cells sit on the
 # 2,560 paths from the tiles' regressors into the reduction's entry registers,
 # whose setup slack is over 600 ps. Fed from the branch buffer 28 um away
-# through a copy of its delay buffers placed beside it, the hub arrives about
+# through a copy of its delay buffers placed between them, the hub arrives about
 # 60 ps earlier at SS and 45 ps at FF (runs/closure_clock_plan.rst, section
 # Hub feed). The old delay buffers stay on the leaf as a dummy load, output
 # unconnected like the builder's own, so that the leaf's tiles keep their
@@ -76,21 +76,42 @@ proc feed_gate_from_branch {gate {extra 0}} {
   }
   set leaf $driver
   set branch [[$leaf findITerm A] getNet]
-  # Copy the delay buffers beside the gate, fed from the branch
+  # Copy the delay buffers from the branch's buffer to the gate, fed from the
+  # branch: the first beside that buffer, the others spread evenly towards
+  # the gate, so that the branch's net, which also feeds three leaves up to
+  # 110 um away, carries only a stub to the copies. With all of them beside
+  # the gate (28 um from that buffer), the route stage's incremental route
+  # took the branch's net round by the west to the first copy, about 90 um
+  # of wire, and the wire's delay there from 6.0 to 56.7 ps at FF (slew
+  # 169.5 ps) after the stage's repair had timed it (first start of
+  # make-signoff-8, runs/top_hub_pass.rst).
   lassign [$icg getLocation] x y
+  set branch_driver ""
+  foreach iterm [$branch getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set branch_driver [$iterm getInst]
+    }
+  }
+  if {$branch_driver eq ""} {
+    error "cts: [$branch getName] has no driver"
+  }
+  lassign [$branch_driver getLocation] x0 y0
   set input $branch
   set index 0
   set copies $chain
   for {set k 0} {$k < $extra} {incr k} {
     lappend copies [lindex $chain end]
   }
+  set count [llength $copies]
   foreach buffer $copies {
     set copy [odb::dbInst_create $block [$buffer getMaster] [file dirname $gate]/feedbuf_$index]
     [$copy findITerm A] connect $input
     set input [odb::dbNet_create $block [file dirname $gate]/feednet_$index]
     [$copy findITerm Y] connect $input
+    set cx [expr {round($x0 + ($x - $x0) * double($index) / $count)}]
+    set cy [expr {round($y0 + ($y - $y0) * double($index) / $count) + 1080}]
     incr index
-    $copy setLocation $x [expr {$y + $index * 1080}]
+    $copy setLocation $cx $cy
     $copy setPlacementStatus PLACED
   }
   set clock_pin [$icg findITerm CLK]
