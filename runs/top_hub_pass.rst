@@ -336,3 +336,43 @@ the reference alone, which this record has not traced. The setup misses at
 global route of ``top-hub-4`` and ``-5`` are on ``scan_enable`` into the
 register file (its input budget against the new reference), which the
 stage's repair did not close.
+
+
+A clean pass with the switch on (``make-signoff-8``)
+----------------------------------------------------
+
+``make signoff`` of a clean clone of the switch's commit (a8ed98d), 14
+threads for the top's route, nothing else heavy beside it. The tile was
+built and signed off again (``tile-final-9``, ``tile-signoff-16``: SIGNOFF
+PASS ``dcg_tile``, 27 groups). The top's tree came out as in ``top-hub-11``
+(2,299 hold cells, setup +4.4 ps at SS after the tree), but global route
+ended at setup -47.6 ps at SS and hold -37.5 ps at FF (TNS -16,791 ps),
+against +21.7 ps and +14.0 ps at the end of the stage's repairs on the
+route's own parasitics read back. The worst paths, in both checks, run
+through the hub's feed: the branch's net ``clknet_1_1_0_clk`` (four loads:
+the feed's first delay buffer, and three leaves of the tiles' tree up to
+110 um away) had been routed again by the stage's incremental route, round
+by the west to the feed's delay buffers beside the hub's gate, about 90 um
+of M4 and M5 steps for 28 um of distance; the wire's delay to the first
+copy went from 6.0 to 56.7 ps at FF (slew 169.5 ps). That put the hub,
+and the sign-off reference register with it, later: the register-tree to
+hub paths missed hold (``u_clk_end/cfg_step[2]`` to
+``u_reduction/step_select[5]``, 114 ps of clock skew at FF), and the input
+budget of ``scan_enable`` into the register file, which counts from that
+register, missed setup. No cell had moved (the feed's buffers, the gate and
+the branch's buffer lay where the tree had put them). The pass was stopped
+in detailed route, and the feed's copies now run from the branch's buffer
+to the gate, the first beside that buffer (commit 2343723), so that the
+branch's net carries only a stub to them. The same clone then ran
+``make signoff`` again at that commit: the stages whose inputs had not
+changed (vectors, the tile, the top's synthesis and placement) were kept
+by their content hashes, and the top went on from its tree.
+
+Second start, tree and global route (``top-cts-14``, ``top-grt-14``): the
+tree stage put in 2,231 hold cells (setup +13.8 ps at SS after it); global
+route read setup -33.6 ps and hold -23.1 ps before its repairs and ended at
+setup +14.6 ps at SS and hold -4.8 ps at FF (TNS -9.2 ps), with 1,532 more
+hold cells (3,763 in all, against the release's 8,531 at the same point,
+``top-grt-12``: +5.0 ps, -9.5 ps). The wire to the feed's first copy read
+7.6 ps at FF. The first start's tree and global route are ``top-cts-13``
+and ``top-grt-13``.
