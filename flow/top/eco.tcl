@@ -54,6 +54,84 @@ remove_fillers
 global_route -start_incremental
 report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_slew_before.rpt
 repair_design -slew_margin 10 -cap_margin 10
+
+# Output ports that repair_design leaves over their limit
+# repair_design mends the pins inside the design but leaves the output ports
+# as they are: on make-signoff-8's extraction scan_out[4] read 367.3 ps at
+# SS against the flow's 250 ps, before and after it, driven by a BUFx16f
+# about 250 um of wire away (the same driver in the same place as in
+# top-eco-5, where sign-off read 356.5 ps against its 320 ps). A port over its
+# limit whose driving buffer lies over 100 um from its pin gets a copy of that
+# buffer halfway along; there that was scan_out[4] and three of the four
+# code ports at 275 to 300 ps, each from a BUFx2 output buffer about 100 um
+# of wire away (code[72], 94 um away, was left). Halving the wire takes about
+# as much delay off as the copy adds.
+proc buffer_slow_ports {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set section ""
+  set buffered {}
+  foreach line $lines {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      set section $kind
+      continue
+    }
+    if {$section ne "slew" || ![regexp {\(VIOLATED\)} $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      error "eco: slew line not read: $line"
+    }
+    set port [get_ports -quiet $name]
+    if {![llength $port] || [get_property $port direction] ne "output"} continue
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "eco: no terminal for output $name"
+    }
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "eco: output $name has no driving cell"
+    }
+    set master [[$driver getMaster] getName]
+    lassign [$driver getLocation] x0 y0
+    set box [$bterm getBBox]
+    set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {![regexp {^BUF} $master] || $distance <= 100} {
+      puts [format "eco: %s over its slew limit, driven by %s %s %.1f um from its pin, left as it is" \
+        $name $master [$driver getName] $distance]
+      continue
+    }
+    set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+    set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+    set before [llength [$block getInsts]]
+    set sta_net [get_nets -quiet [string map {\\ {}} [$net getName]]]
+    if {[llength $sta_net] != 1} {
+      error "eco: net [$net getName] of output $name not found by the timer"
+    }
+    # Named here: without names this OpenROAD crashed making one (SIGSEGV in
+    # dbBlock::makeNewInstName).
+    set tag [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+    insert_buffer -net $sta_net -buffer_cell $master -location [list $x $y] \
+      -buffer_name portbuf_$tag -net_name portnet_$tag
+    if {[llength [$block getInsts]] != $before + 1} {
+      error "eco: no buffer inserted before $name"
+    }
+    puts [format "eco: %s driven by %s %s, a copy put in at (%.1f, %.1f) um" $name $master [$driver getName] $x $y]
+    lappend buffered $name
+  }
+  return [llength $buffered]
+}
+report_check_types -max_slew -violators > $reports/5_eco_slew_ports.rpt
+dict set figures port_buffers [buffer_slow_ports $reports/5_eco_slew_ports.rpt]
 report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_slew_after.rpt
 repair_timing -setup -repair_tns 100
 # Flat timing reads the tiles' paths into the hub about 9 ps worse at FF
