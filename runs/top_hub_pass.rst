@@ -372,7 +372,10 @@ Second start, tree and global route (``top-cts-14``, ``top-grt-14``): the
 tree stage put in 2,231 hold cells (setup +13.8 ps at SS after it); global
 route read setup -33.6 ps and hold -23.1 ps before its repairs and ended at
 setup +14.6 ps at SS and hold -4.8 ps at FF (TNS -9.2 ps), with 1,532 more
-hold cells (3,763 in all, against the release's 8,531 at the same point,
-``top-grt-12``: +5.0 ps, -9.5 ps). The wire to the feed's first copy read
+hold cells by the repair's own lines; scripts/hold_cells.tcl counts 4,480
+on the stage's database, against the release's 8,531 at the same point
+(``top-grt-12``: +5.0 ps, -9.5 ps): 1,839 behind the input ports' buffers,
+712 on ``port_data`` D, 566 on the entry registers' D and 1,033 on scan
+inputs, the rest on the code bank and the banks' gates. The wire to the feed's first copy read
 7.6 ps at FF. The first start's tree and global route are ``top-cts-13``
 and ``top-grt-13``.
