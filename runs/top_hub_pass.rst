@@ -376,6 +376,6 @@ hold cells by the repair's own lines; scripts/hold_cells.tcl counts 4,480
 on the stage's database, against the release's 8,531 at the same point
 (``top-grt-12``: +5.0 ps, -9.5 ps): 1,839 behind the input ports' buffers,
 712 on ``port_data`` D, 566 on the entry registers' D and 1,033 on scan
-inputs, the rest on the code bank and the banks' gates. The wire to the feed's first copy read
-7.6 ps at FF. The first start's tree and global route are ``top-cts-13``
+inputs, and 330 elsewhere, most on the code bank and the banks' gates.
+The wire to the feed's first copy read 7.6 ps at FF. The first start's tree and global route are ``top-cts-13``
 and ``top-grt-13``.
