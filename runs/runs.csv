@@ -146,3 +146,8 @@ make-signoff-7,2026-12-23,both,signoff,,,,,,,,"clean clone of 8fd28bf: vectors, 
 top-hub-4,2026-12-23,top,grt,-16.4,-310.1,-13.4,0,,,,"hub feed with the ports against at_mean_arrival as in sign-off, 5 threads: port registers 398.5 to 444.1 ps at SS on placement parasitics, mean 353.1, 1,095 over 50 ps (554 at FF); hold cells 2,939 after the tree, 6,441 after global route; setup misses on scan_enable into the register file"
 top-hub-5,2026-12-23,top,grt,-48.8,-2294.6,-11.9,0,,,,"top-hub-4 with 2 of the register tree's 7 trunk delay buffers taken out: port registers 362.4 to 440.8 ps at SS, mean 349.3, 904 over (395 at FF); hold cells 2,239 / 4,847; setup misses on scan_enable into the register file"
 top-hub-6,2026-12-23,top,grt,1.3,0.0,-5.5,0,,,,"top-hub-4 with 3 of 7 trunk delay buffers out: port registers 344.7 to 440.8 ps at SS, mean 347.5, 832 over (372 at FF), all of them the code bank's; hold cells 1,906 / 6,049"
+top-hub-7,2026-12-23,top,cts,,,,,,,,"2 of 7 trunk delay buffers out, code bank gate fed from its leaf: port registers 358.5 to 404.0 ps at SS on placement parasitics, mean 341.1, 208 over 50 ps (61 at FF); 2,364 hold cells after the tree; its global route not read (machine replaced)"
+top-hub-8,2026-12-23,top,cts,24.1,,,,,,,"3 out, code bank gate from its leaf: port registers 341.1 to 398.1 ps at SS, mean 339.3, 147 over (5 at FF); 2,103 hold cells after the tree; global route not read"
+top-hub-9,2026-12-23,top,cts,,,,,,,,"4 out, code bank gate from its leaf: port registers 323.9 to 398.1 ps at SS, mean 337.6, 190 over (8 at FF); 1,914 hold cells after the tree; global route not read"
+top-hub-10,2026-12-23,top,cts,7.9,,,,,,,"top-hub-8 with one more delay-buffer copy on the hub's feed: port registers 341.1 to 398.1 ps at SS, mean 354.2, none over at SS or FF (about 6 ps in hand); 2,525 hold cells after the tree; global route not read"
+top-hub-11,2026-12-23,top,cts,4.4,,,,,,,"top-hub-8 with two more copies: mean 368.7 ps at SS (ports -27.6 to +29.4 ps of it) and 226.8 ps at FF (-6.2 to +33.1), none over; 2,299 hold cells after the tree; global route not read; the switch's settings"

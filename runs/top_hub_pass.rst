@@ -336,3 +336,66 @@ the reference alone, which this record has not traced. The setup misses at
 global route of ``top-hub-4`` and ``-5`` are on ``scan_enable`` into the
 register file (its input budget against the new reference), which the
 stage's repair did not close.
+
+
+The code bank's gate and the hub's feed, after the tree (``top-hub-7`` to ``-11``)
+----------------------------------------------------------------------------------
+
+Scratch runs of the tree stage on the same placement and views, each the
+script that flow/top/cts.tcl now holds (procedures ``shorten_trunk`` and
+``feed_gate_from_leaf``, and ``feed_gate_from_branch`` with extra copies):
+``top-hub-7`` to ``-9`` take 2, 3 and 4 delay buffers out of the register
+tree's trunk and feed the code bank's gate from its leaf past its two delay
+buffers (the one that it alone used is taken out, ``delaybuf_1_clk`` stays
+for its other sink); ``top-hub-10`` and ``-11`` keep 3 out and add one and two
+copies of the last delay buffer to the hub's feed, which moves the hub, and
+with it the mean, later. Window as above (placement parasitics, M6 clock
+wires); setup is the tree stage's worst at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Trunk; hub feed
+     - Port registers at SS, mean; over 50 ps at SS / FF
+     - Hold cells after the tree
+     - Setup at SS after the tree
+   * - ``top-hub-7``
+     - 2 out; as before
+     - 358.5 to 404.0 ps, 341.1 ps; 208 / 61
+     - 2,364
+     - (not read)
+   * - ``top-hub-8``
+     - 3 out; as before
+     - 341.1 to 398.1 ps, 339.3 ps; 147 / 5
+     - 2,103
+     - +24.1 ps
+   * - ``top-hub-9``
+     - 4 out; as before
+     - 323.9 to 398.1 ps, 337.6 ps; 190 / 8
+     - 1,914
+     - (not read)
+   * - ``top-hub-10``
+     - 3 out; one more copy
+     - 341.1 to 398.1 ps, 354.2 ps; 0 / 0
+     - 2,525
+     - +7.9 ps
+   * - ``top-hub-11``
+     - 3 out; two more copies
+     - 341.1 to 398.1 ps, 368.7 ps; 0 / 0
+     - 2,299
+     - +4.4 ps
+
+With the code bank's gate off its delay buffers, every port register lies
+within 57 ps of every other at SS, so the window is met once the mean sits
+between them: the trunk cut moves the port registers, the hub's extra delay
+buffers move the mean. ``top-hub-11`` leaves them from -27.6 to +29.4 ps of
+the mean at SS and from -6.2 to +33.1 ps of it at FF (mean 226.8 ps), about
+20 ps inside the window at SS and 17 ps at FF before extraction, which read
+the tree about 30 ps later than these parasitics do at SS; ``top-hub-10``
+left about 6 ps. Global routes of ``top-hub-7`` to ``-11`` were started
+but not read before the machine that held them was replaced, and their
+databases are gone; ``top-hub-11``'s settings (3 out, code gate from its
+leaf, two more copies) became the switch's in flow/top/dcg.flow.sdc
+(``dcg_regs_trunk_cut``, ``dcg_hub_feed_extra``), which the clean pass
+``make-signoff-8`` takes through route.

@@ -46,8 +46,12 @@ registers' 50 ps window from the mean over the top's own registers, which
 the hub pulls early, while the port registers stay on their later trunks
 (up to 96 ps after that mean at SS). So the switch is off, `make signoff`
 builds the release's tree, and no figure of this README comes from the new
-plan; moving the port registers' trunks with the hub is being judged at
-global route (top-hub-4 to -9). The post-route ECO now routes in sessions
+plan. The switch now also moves the port registers' trunks with the hub
+(three delay buffers out of the register tree's trunk, the code bank's gate
+fed from its leaf, two more delay buffers on the hub's feed): after the tree,
+on placement parasitics, that put every port register inside the window at
+SS and FF with about 20 ps in hand (scratch run top-hub-11,
+runs/top_hub_pass.rst); it has not been routed yet. The post-route ECO now routes in sessions
 of its own and starts a new one when the router stops on a pin without an
 access point (flow/top/eco_route.sh), and the global-route stage reads its
 SDC on its own parasitics; neither has been through a `make signoff` yet.
