@@ -399,6 +399,8 @@ databases are gone; ``top-hub-11``'s settings (3 out, code gate from its
 leaf, two more copies) became the switch's in flow/top/dcg.flow.sdc
 (``dcg_regs_trunk_cut``, ``dcg_hub_feed_extra``), which the clean pass
 ``make-signoff-8`` takes through route.
+
+
 A clean pass with the switch on (``make-signoff-8``)
 ----------------------------------------------------
 
