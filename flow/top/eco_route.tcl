@@ -62,11 +62,40 @@ foreach pin $pins {
   }
 }
 puts "eco_route: [llength $pins] pins named by earlier sessions, $unrouted_again nets unrouted with them"
-dict set figures route_sessions [expr {[llength $pins] + 1}]
+
+# Unroute the nets of the markers that ended an earlier route session
+# On make-signoff-8 the first session ended with two markers after its last
+# pass, a short on M2 between two accumulator nets and one on M3 between a
+# reset net and a supply rail, away from any grid via; the router had taken
+# them from 4 to 2 and held them there for two passes. ECO_UNROUTE_NETS names
+# the signal nets of such markers, one a line, which a new session routes
+# again.
+set marker_nets {}
+set stream [open $::env(ECO_UNROUTE_NETS)]
+while {[gets $stream line] >= 0} {
+  if {[string trim $line] ne ""} {
+    lappend marker_nets [string trim $line]
+  }
+}
+close $stream
+set unrouted_markers 0
+foreach name $marker_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_route: no net $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted_markers
+  }
+}
+puts "eco_route: [llength $marker_nets] nets named by earlier sessions' markers, $unrouted_markers of them unrouted"
+dict set figures route_sessions $::env(ECO_SESSION)
 dict set figures nets_unrouted_for_access $unrouted_again
+dict set figures nets_unrouted_for_markers $unrouted_markers
 
 # A count of an earlier flow's second route session must not stand for this one
-file delete $reports/5_eco_drc_after.rpt
+file delete $reports/5_eco_drc_after.rpt $reports/5_eco_marker.nets
 proc route_eco {reports name args} {
   utl::teeStringBegin
   detailed_route -output_drc $reports/$name.rpt -drc_report_iter_step 5 -verbose 1 -repair_pdn_vias M3 {*}$args
@@ -95,6 +124,7 @@ dict set figures router_violations $violations
 # under; any other marker stops the stage.
 set supply 0
 set other 0
+set marker_nets_now {}
 set stream [open $reports/5_eco_drc.rpt]
 set sources ""
 while {[gets $stream line] >= 0} {
@@ -105,7 +135,21 @@ while {[gets $stream line] >= 0} {
     } else {
       incr other
     }
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {$name ni {VDD VSS}} {
+        lappend marker_nets_now $name
+      }
+    }
   }
+}
+close $stream
+# The signal nets of every marker, for eco_route.sh's next session, which
+# runs only when a marker other than one on M3 against a supply is left; the
+# M3 short between cfg_rst_n and VDD there lay on no grid via, so the grid-via
+# stage could not remove it, and such a net is routed again with the rest.
+set stream [open $reports/5_eco_marker.nets w]
+foreach name [lsort -unique $marker_nets_now] {
+  puts $stream $name
 }
 close $stream
 if {$supply + $other != $violations} {
