@@ -226,11 +226,76 @@ proc feed_gate_from_leaf {gate} {
   puts "cts: $gate fed from [$net getName] past [llength $chain] delay buffers, $removed of them taken out"
   return [llength $chain]
 }
+
+# Clock the read-back registers later
+# With three delay buffers out of the register tree's trunk, the clock end's
+# read-back registers (u_clk_end/ack_data, which drive prdata) lay earliest of
+# the port registers: on make-signoff-8 sign-off read them from 321.4 to 329.1
+# ps at SS against a mean of 379.6 ps, 20 of the 1,128 port registers more
+# than 50 ps before it, and no other group under 339 ps. Their data come from
+# the accumulators with 372 ps of setup slack and leave for the pclk side
+# under a 5 ns bound, so a later clock costs them nothing: their clock pins
+# get a branch of their own behind two of the tree's delay buffers (about
+# 40 ps at SS), one branch on each leaf net that feeds them.
+proc delay_sinks {pattern count master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "cts: no cell $master_name"
+  }
+  set by_net {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} continue
+    if {[$pin getNet] eq "NULL"} {
+      error "cts: [$inst getName] has no clock net"
+    }
+    dict lappend by_net [[$pin getNet] getName] $pin
+  }
+  if {![dict size $by_net]} {
+    error "cts: no register matches $pattern"
+  }
+  set index 0
+  set moved 0
+  dict for {name pins} $by_net {
+    set net [$block findNet $name]
+    set sx 0
+    set sy 0
+    foreach pin $pins {
+      lassign [[$pin getInst] getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set x [expr {round($sx / double([llength $pins]))}]
+    set y [expr {round($sy / double([llength $pins]))}]
+    set input $net
+    for {set k 0} {$k < $count} {incr k} {
+      set buffer [odb::dbInst_create $block $master readback_delaybuf_$index]
+      [$buffer findITerm A] connect $input
+      set input [odb::dbNet_create $block readback_delaynet_$index]
+      [$buffer findITerm Y] connect $input
+      $buffer setLocation $x [expr {$y + $k * 1080}]
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $input
+      incr moved
+    }
+  }
+  puts "cts: $moved clock pins of $pattern behind $count delay buffers on each of [dict size $by_net] leaf nets"
+  return $moved
+}
+
 set trunk_cut 0
 set code_gate_bypassed 0
+set readback_delayed 0
 if {$::dcg_hub_feed} {
   set trunk_cut [shorten_trunk clkbuf_regs_0_clk $::dcg_regs_trunk_cut]
   set code_gate_bypassed [feed_gate_from_leaf u_code_bank/u_gate/u_icg]
+  set readback_delayed [delay_sinks {u_clk_end/ack_data*} 2 BUFx16f_ASAP7_75t_L]
 }
 
 # Give the tiles' resets a branch of their own
@@ -363,6 +428,7 @@ dict set clock stray_buffers [lindex $strays 2]
 dict set clock hub_gate_delay_buffers_moved [lindex $hub_feed 2]
 dict set clock register_trunk_delay_buffers_out $trunk_cut
 dict set clock code_gate_delay_buffers_bypassed $code_gate_bypassed
+dict set clock readback_clock_pins_delayed $readback_delayed
 dict set clock tile_reset_buffers_removed $reset_buffers_removed
 write_summary $reports/4_cts.summary [dict merge $figures $clock]
 
