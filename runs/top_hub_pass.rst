@@ -442,3 +442,79 @@ on the stage's database, against the release's 8,531 at the same point
 inputs, and 330 elsewhere, most on the code bank and the banks' gates.
 The wire to the feed's first copy read 7.6 ps at FF. The first start's tree and global route are ``top-cts-13``
 and ``top-grt-13``.
+
+Detailed route (``top-route-9``, 39 minutes at 14 threads, peak 28.9 GB)
+left 46 markers, 45 of them on M3 against a supply and one other; the
+stage was kept with them, as ``make signoff`` allows, and the post-route
+ECO reroutes the area. Its repair session read ``scan_out[4]`` at 367.3 ps
+at SS on the extraction against the flow's 250 ps, and three code ports at
+275 to 300 ps, and ``repair_design`` left all four as they were, as it had
+on ``top-eco-5``. The ECO now puts a copy of a port's driving buffer
+halfway along when that buffer lies over 100 um from the port's pin (commit
+90a830d); the same clone ran ``make signoff`` a third time, from the ECO
+on.
+
+Third start, the ECO and sign-off (``top-eco-6``, ``top-final-11``,
+``top-signoff-16``): the repair put in 4 port buffers and 734 hold cells
+(746 cells, 1,446 nets to reroute); the route's one session took 37
+minutes and ended with two markers (2218, 134, 113, 4, 2, 2), an M2 short
+between ``acc[751]`` and ``acc[911]`` and an M3 short between
+``cfg_rst_n`` and VDD that lies on no grid via, so the grid-via stage
+could not remove it. Sign-off's verdict on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``top-signoff-hub5`` (top-eco-5)
+     - ``top-signoff-16`` (make-signoff-8)
+   * - slack
+     - fail: hold -5.6 ps at FF, ``sample_data`` inputs
+     - pass: setup +18.4 ps at SS, hold +8.7 ps
+   * - electrical
+     - fail: ``scan_out[4]`` 356.5 ps at SS
+     - pass
+   * - clocks
+     - fail: port registers up to 96.3 ps from the mean at SS
+     - fail: 58.3 ps at SS, the 20 read-back registers
+       ``u_clk_end/ack_data`` at 321.4 to 329.1 ps against a mean of
+       379.6 ps; every other port register 339.0 to 416.6 ps
+   * - routing, lvs
+     - pass
+     - fail: the two shorts above
+   * - record
+     - (not run)
+     - fail: cell area 8,246.6 um2 against the release's 8,541 (2%)
+   * - the other 25 groups
+     - (not run)
+     - pass (drc on 231 of 1,152 windows, 0 markers; IR 2.12%)
+
+The project's checks on the same databases all pass: flat timing func
++18.4 ps setup at SS and +5.5 ps hold at FF, shift +412.3 ps and +5.5 ps;
+scan shift of 9 chains and 41,885 flops; the four-state reset; SLVT 21.2%
+(tile), 13.4% (top's own), 19.7% (flat); idle ratio 2.80%. The hold cells
+fall to 5,214 of the top's 59,687 cells (scripts/hold_cells.tcl on
+``top-final-11``), against the release's 9,503 of 63,963; on the entry
+registers' D pins 656 against 4,623. The remaining ones: 1,841 behind the
+input ports' buffers and 712 on ``port_data`` D (the sample inputs, whose
+budgets count from the mean), 1,568 on scan inputs, 437 elsewhere. Setup at
+SS is +18.4 ps flat against the release's +9.1 ps. The flow's own last
+report read -13.9 ps on ``scan_enable`` into the register file, a path
+that the flow times with the scan controls free and that sign-off's modes
+hold constant (func at 0, shift at 1); it is not one of sign-off's paths,
+and no repair acted on it after global route.
+
+Fixes for the next pass, each from the reports above:
+
+- ``clocks``: the read-back registers get a clock branch of their own
+  behind two of the tree's delay buffers on each of the five leaf nets
+  that feed them (flow/top/cts.tcl, ``delay_sinks``, commit b8cb6a0),
+  about 40 ps later at SS. Their data come from the accumulators with
+  372 ps of setup slack and go to the pclk side under a 5 ns bound.
+- ``routing`` and ``lvs``: a route session of the ECO that ends with
+  markers other than those on M3 against a supply now starts a new session
+  with the signal nets of all its markers unrouted (flow/top/eco_route.sh,
+  eco_route.tcl, commit bb8ba19); the shell's logic was tried on a
+  stand-in router, the Tcl has not run yet.
+- ``record``: the figures move with the design (fewer hold cells), so the
+  pass that signs off is recorded with ``--record``.
