@@ -160,5 +160,5 @@ top-grt-14,2026-12-24,top,grt,14.6,0.0,-4.8,0,,,,"make-signoff-8: before repair 
 top-route-9,2026-12-24,top,route,,,,,46,,,"make-signoff-8: 14 threads, 39 min, peak 28.9 GB; 46 markers, 45 on M3 against a supply and one other (stage kept with markers, TOP_ROUTE_ACCEPT_MARKERS=1); then setup +18.3 ps SS, hold -3.6 ps FF"
 top-eco-6,2026-12-24,top,eco,,,,,2,,,"make-signoff-8 third start (90a830d): repair_design left scan_out[4] at 367.3 ps SS; copies of the driving buffer halfway on scan_out[4], code[18], code[1], code[823]; 734 hold cells; 746 cells, 1,446 nets; one route session of 37 min (peak 27.2 GB), markers 2218, 134, 113, 4, 2, 2: an M2 short acc[751]/acc[911] and an M3 short cfg_rst_n/VDD on no grid via"
 top-final-11,2026-12-24,top,final,-13.9,-216.2,8.7,,2,8246.6,59687,"make-signoff-8: flow's worst setup on scan_enable into the register file (a path that sign-off's modes hold constant); 13.4% SLVT; 5,214 hold cells by scripts/hold_cells.tcl (release 9,503), 656 on the entry registers' D (4,623); picture runs/images/dcg_top_routed_pass8.png"
-top-signoff-16,2026-12-24,top,signoff,18.4,0.0,8.7,,2,8246.6,59687,"make-signoff-8: signoff run -j 8 on top-final-11: SIGNOFF FAIL dcg, 25 passed; failed routing and lvs (the two shorts), clocks (port_skew func SS 58.3 ps: the 20 read-back registers u_clk_end/ack_data 321.4 to 329.1 ps against a mean of 379.6), record (cell area 8246.6 against 8541 recorded); electrical and slack pass; drc 0 on 231 windows; IR 2.12%; power 152.58 mW"
+top-signoff-16,2026-12-24,top,signoff,18.4,0.0,8.7,,2,8246.6,59687,"make-signoff-8: signoff run -j 8 on top-final-11: SIGNOFF FAIL dcg, 25 passed; failed routing and lvs (the two shorts), clocks (port_skew func SS 58.3 ps, 20 of 1,128 port registers over, 19 of them the read-back registers u_clk_end/ack_data at 321.4 to 329.1 ps against a mean of 379.6), record (cell area 8246.6 against 8541 recorded); electrical and slack pass; drc 0 on 231 windows; IR 2.12%; power 152.58 mW"
 make-signoff-8,2026-12-24,both,signoff,18.4,0.0,5.5,0,2,8246.6,59687,"clean clone of a8ed98d with the hub feed on, restarted in the same clone at 2343723 (tree onwards) and 90a830d (ECO onwards), earlier stages kept by content hash: tile passes; top fails routing, lvs, clocks, record; project checks pass (flat func +18.4 ps SS setup, +5.5 ps FF hold; shift +412.3/+5.5; scan shift 9 chains 41,885 flops; four-state reset; SLVT 21.2/13.4/19.7%; idle 2.80%)"

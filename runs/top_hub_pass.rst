@@ -476,9 +476,10 @@ could not remove it. Sign-off's verdict on the final database:
      - pass
    * - clocks
      - fail: port registers up to 96.3 ps from the mean at SS
-     - fail: 58.3 ps at SS, the 20 read-back registers
-       ``u_clk_end/ack_data`` at 321.4 to 329.1 ps against a mean of
-       379.6 ps; every other port register 339.0 to 416.6 ps
+     - fail: 58.3 ps at SS, 20 of 1,128 port registers over; 19 of them
+       are read-back registers ``u_clk_end/ack_data`` at 321.4 to 329.1 ps
+       against a mean of 379.6 ps (the twentieth was not traced); the
+       sample, error and code banks lie from 339.0 to 416.6 ps
    * - routing, lvs
      - pass
      - fail: the two shorts above

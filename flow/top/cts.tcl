@@ -231,8 +231,11 @@ proc feed_gate_from_leaf {gate} {
 # With three delay buffers out of the register tree's trunk, the clock end's
 # read-back registers (u_clk_end/ack_data, which drive prdata) lay earliest of
 # the port registers: on make-signoff-8 sign-off read them from 321.4 to 329.1
-# ps at SS against a mean of 379.6 ps, 20 of the 1,128 port registers more
-# than 50 ps before it, and no other group under 339 ps. Their data come from
+# ps at SS against a mean of 379.6 ps: sign-off counted 20 of the 1,128 port
+# registers more than 50 ps before it, the earliest ack_data[12], and 19 of
+# the 20 read-back registers lie there (which the twentieth port register is
+# was not traced; the sample, error and code banks lay from 339.0 to 416.6
+# ps). Their data come from
 # the accumulators with 372 ps of setup slack and leave for the pclk side
 # under a 5 ns bound, so a later clock costs them nothing: their clock pins
 # get a branch of their own behind two of the tree's delay buffers (about
