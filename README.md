@@ -32,31 +32,29 @@ check (`check-top-floorplan`), which `make signoff` does not run, passed on
 the pass's final database: die 316.008 x 358.560 um, aspect 0.88, channels
 and strips 11.844 to 11.952 um, every scan flop on a chain.
 
-After the release: the main branch carries a second clock plan for the top
-(flow/top/cts.tcl, switch `dcg_hub_feed` in flow/top/dcg.flow.sdc, off): the
-hub's clock gate is fed from the clock branch above its leaf, so that the
-hub is clocked ahead of the tiles that launch into it, and the tiles'
-resets get a branch of their own. Taken through route, the post-route ECO
-and extraction on the release's placement (scratch runs top-hub-3 and
-top-eco-5, runs/top_hub_pass.rst), it left 5,460 hold cells against the
-release's 9,503 (353 on the entry registers against 4,623) with setup at
-+17.1 ps, but sign-off's clocks, slack and electrical groups failed on that
-database (top-signoff-hub5): sign-off counts the port budgets and the port
-registers' 50 ps window from the mean over the top's own registers, which
-the hub pulls early, while the port registers stay on their later trunks
-(up to 96 ps after that mean at SS). So the switch is off, `make signoff`
-builds the release's tree, and no figure of this README comes from the new
-plan. The switch now also moves the port registers' trunks with the hub
-(three delay buffers out of the register tree's trunk, the code bank's gate
-fed from its leaf, two more delay buffers on the hub's feed): after the tree,
-on placement parasitics, that put every port register inside the window at
-SS and FF with about 20 ps in hand (scratch run top-hub-11,
-runs/top_hub_pass.rst); it has not been routed yet. The post-route ECO now routes in sessions
-of its own and starts a new one when the router stops on a pin without an
-access point (flow/top/eco_route.sh), and the global-route stage reads its
-SDC on its own parasitics; neither has been through a `make signoff` yet.
+After the release: the main branch builds a second clock plan for the top
+(flow/top/cts.tcl, switch `dcg_hub_feed` in flow/top/dcg.flow.sdc, now 1),
+so that `make signoff` on main does not rebuild the release's tree and does
+not sign off yet. The hub's clock gate is fed from the clock branch above
+its leaf, so that the hub is clocked ahead of the tiles that launch into it;
+three delay buffers come out of the register tree's trunk and the code
+bank's gate is fed from its leaf, so that the port registers move with the
+hub; the tiles' resets get a branch of their own. One `make signoff` of a
+clean clone with it (make-signoff-8, runs/top_hub_pass.rst; restarted
+twice in the same clone after fixes to the hub's feed and to the ECO's port
+slews, stages with unchanged inputs kept by content hash) gave 5,214 hold
+cells against the release's 9,503 (656 on the entry registers against
+4,623), setup +18.4 ps at SS flat and by the views (release +9.1), hold
++5.5 ps at FF flat, and every project check passed; sign-off passed the
+tile and failed the top on clocks (19 read-back registers, 58.3 ps before
+the mean at SS against 50), routing and lvs (two shorts left by the ECO's
+route) and record (cell area 3.4% under the release's recorded figure).
+The fixes for those (a clock branch of their own for the read-back
+registers, a new ECO route session for nets under markers) are on main and
+have not passed sign-off yet; the release below stays the signed-off one,
+and none of the table's figures come from the new plan.
 
-The views for chip integration come from this pass's databases: `make
+The views for chip integration come from the release pass's databases: `make
 handoff` (run handoff-6, runs/handoff.rst) wrote GDS, LEF, Liberty late and
 early views at SS, TT and FF, both gate netlists, SPEF and the SDC of both
 modes for each level, with a manifest (build/handoff/manifest.csv).
@@ -88,12 +86,13 @@ Open items:
 - The aim of removing most of the top's hold delay cells at their cause is
   not met in the release: 9,503 of its 63,963 cells (runs/top_pass6.rst,
   section Hold cells), half of them on the tiles' paths into the reduction's
-  entry registers, which the hub clocked after the tiles launched. The hub
-  feed above takes them to 5,460 on a routed database, which fails
-  sign-off's port-register window; a pass that meets it is still to be
-  made.
-- Setup at SS is met by +9.1 ps; the last paths are entry registers three
-  wire buffers from their adder (runs/top_pass5.rst, section Setup margin).
+  entry registers, which the hub clocked after the tiles launched. The
+  second clock plan above takes them to 5,214 in a clean pass
+  (make-signoff-8), which fails sign-off on the top; a pass that signs off
+  with it is still to be made.
+- Setup at SS is met by +9.1 ps in the release; the last paths are entry
+  registers three wire buffers from their adder (runs/top_pass5.rst,
+  section Setup margin). make-signoff-8 met it by +18.4 ps.
 - The views' inputs read 3 to 19 ps pessimistic against flat timing (the
   derates' share is added to each check), and the 36 port checks bounded by
   `set_max_delay` are left to the netlist (dcg.notes).
