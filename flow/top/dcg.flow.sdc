@@ -9,16 +9,18 @@
 # runs/top_hub_pass.rst): sign-off times the top with the tiles' views, so
 # its port budgets count from the mean over the top's own registers, which
 # the hub's 5,690 pull early with it, while the port registers stay late on
-# their trunks (up to 96 ps from that mean at SS, against 50). The switch
-# stays 0 until the port registers' trunks move with the hub.
+# their trunks (up to 96 ps from that mean at SS, against 50). At 1 the
+# port registers' trunks now move with the hub (below); the first clean pass
+# so built (make-signoff-8) failed sign-off's port window by 8.3 ps on the
+# read-back registers, which now get a later branch of their own.
 # The clock tree stage reads it from here.
 set ::dcg_hub_feed 1
 # With the switch at 1 the port registers' trunks move with the hub
 # (flow/top/cts.tcl): delay buffers taken out of the register tree's trunk,
 # the code bank's gate fed from its leaf, and more copies of the delay buffer
 # on the hub's feed, to centre the port registers on the mean. Judged after
-# the tree on placement parasitics only (top-hub-11, runs/top_hub_pass.rst);
-# its global route was started but not read, and it has not been routed.
+# the tree on placement parasitics (top-hub-11, runs/top_hub_pass.rst) and
+# routed in make-signoff-8.
 set ::dcg_regs_trunk_cut 3
 set ::dcg_hub_feed_extra 2
 
