@@ -232,10 +232,12 @@ proc feed_gate_from_leaf {gate} {
 # read-back registers (u_clk_end/ack_data, which drive prdata) lay earliest of
 # the port registers: on make-signoff-8 sign-off read them from 321.4 to 329.1
 # ps at SS against a mean of 379.6 ps: sign-off counted 20 of the 1,128 port
-# registers more than 50 ps before it, the earliest ack_data[12], and 19 of
-# the 20 read-back registers lie there (which the twentieth port register is
-# was not traced; the sample, error and code banks lay from 339.0 to 416.6
-# ps). Their data come from
+# registers more than 50 ps before it, the earliest ack_data[12]: 19 of the
+# 20 read-back registers lie there, and the twentieth is likely the
+# read-back error flag ack_error at 328.5 ps, beside ack at 328.0 ps (the
+# sample, error and code banks lay from 339.0 to 416.6 ps). So every
+# u_clk_end/ack* register is moved; ack_error and ack were added after
+# make-signoff-9 had started with ack_data alone. Their data come from
 # the accumulators with 372 ps of setup slack and leave for the pclk side
 # under a 5 ns bound, so a later clock costs them nothing: their clock pins
 # get a branch of their own behind two of the tree's delay buffers (about
@@ -298,7 +300,7 @@ set readback_delayed 0
 if {$::dcg_hub_feed} {
   set trunk_cut [shorten_trunk clkbuf_regs_0_clk $::dcg_regs_trunk_cut]
   set code_gate_bypassed [feed_gate_from_leaf u_code_bank/u_gate/u_icg]
-  set readback_delayed [delay_sinks {u_clk_end/ack_data*} 2 BUFx16f_ASAP7_75t_L]
+  set readback_delayed [delay_sinks {u_clk_end/ack*} 2 BUFx16f_ASAP7_75t_L]
 }
 
 # Give the tiles' resets a branch of their own
