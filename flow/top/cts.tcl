@@ -237,11 +237,12 @@ proc feed_gate_from_leaf {gate} {
 # read-back error flag ack_error at 328.5 ps, beside ack at 328.0 ps (the
 # sample, error and code banks lay from 339.0 to 416.6 ps). So every
 # u_clk_end/ack* register is moved; ack_error and ack were added after
-# make-signoff-9 had started with ack_data alone. Their data come from
-# the accumulators with 372 ps of setup slack and leave for the pclk side
-# under a 5 ns bound, so a later clock costs them nothing: their clock pins
-# get a branch of their own behind two of the tree's delay buffers (about
-# 40 ps at SS), one branch on each leaf net that feeds them.
+# make-signoff-9 had started with ack_data alone. The read-back data come
+# from the accumulators with 372 ps of setup slack and leave for the pclk
+# side under a 5 ns bound, so a later clock costs them nothing (the paths
+# of ack and ack_error were not read; the stage's repair follows): their
+# clock pins get a branch of their own behind two of the tree's delay
+# buffers (about 40 ps at SS), one branch on each leaf net that feeds them.
 proc delay_sinks {pattern count master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
