@@ -14,11 +14,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Route in detail
 # In top-route-3 every marker left after the sixth pass was a short on M3
 # between a signal and a grid via stack (26, 25, 25), and the ninth pass took
-# 28 minutes and 39 GB to clear them. The router stops after eight passes, and
-# the next stage (pdn_vias.tcl) removes the grid vias under such markers.
+# 28 minutes and 39 GB to clear them. The router stops after eight passes
+# (iterations 0 to 7), and the next stage (pdn_vias.tcl) removes the grid
+# vias under such markers. With -droute_end_iter 8 it ran a ninth, the
+# router's stubborn-tiles iteration: in make-signoff-8 it left 46 markers
+# at 46, and in make-signoff-7 and make-signoff-9 the kernel killed it at
+# 44.5 and 44.9 GB of the machine's 47 (the second with nothing beside it).
 utl::teeStringBegin
 detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-  -droute_end_iter 8
+  -droute_end_iter 7
 set route_log [utl::teeStringEnd]
 set counts [lmap {- count} [regexp -all -inline -line {Number of violations = (\d+)} $route_log] {set count}]
 if {![llength $counts]} {
