@@ -162,3 +162,7 @@ top-eco-6,2026-12-24,top,eco,,,,,2,,,"make-signoff-8 third start (90a830d): repa
 top-final-11,2026-12-24,top,final,-13.9,-216.2,8.7,,2,8246.6,59687,"make-signoff-8: flow's worst setup on scan_enable into the register file (a path that sign-off's modes hold constant); 13.4% SLVT; 5,214 hold cells by scripts/hold_cells.tcl (release 9,503), 656 on the entry registers' D (4,623); picture runs/images/dcg_top_routed_pass8.png"
 top-signoff-16,2026-12-24,top,signoff,18.4,0.0,8.7,,2,8246.6,59687,"make-signoff-8: signoff run -j 8 on top-final-11: SIGNOFF FAIL dcg, 25 passed; failed routing and lvs (the two shorts), clocks (port_skew func SS 58.3 ps, 20 of 1,128 port registers over, 19 of them the read-back registers u_clk_end/ack_data at 321.4 to 329.1 ps against a mean of 379.6), record (cell area 8246.6 against 8541 recorded); electrical and slack pass; drc 0 on 231 windows; IR 2.12%; power 152.58 mW"
 make-signoff-8,2026-12-24,both,signoff,18.4,0.0,5.5,0,2,8246.6,59687,"clean clone of a8ed98d with the hub feed on, restarted in the same clone at 2343723 (tree onwards) and 90a830d (ECO onwards), earlier stages kept by content hash: tile passes; top fails routing, lvs, clocks, record; project checks pass (flat func +18.4 ps SS setup, +5.5 ps FF hold; shift +412.3/+5.5; scan shift 9 chains 41,885 flops; four-state reset; SLVT 21.2/13.4/19.7%; idle 2.80%)"
+top-cts-15,2026-12-24,top,cts,13.7,0.0,6.0,,,,,"make-signoff-9 (clone of b8cb6a0, tile and top placement copied from make-signoff-8's clone, same inputs by content hash): 20 read-back clock pins behind two delay buffers on 5 leaf nets; 2,240 hold cells"
+top-grt-15,2026-12-24,top,grt,-14.9,-259.0,0.7,0,,,,"make-signoff-9: before repair -3.7/-23.9 ps; 1,416 more hold cells; worst setup on scan_enable into the register file (timed only by the flow, scan controls free); next group +58.8 ps"
+top-route-10,2026-12-24,top,route,,,,,,,,"make-signoff-9: 14 threads, passes 23495, 4667, 4104, 348, 91, 56, 50, 50; the ninth (stubborn tiles) killed by the kernel at 44.9 GB with nothing beside it; the pass ended there"
+make-signoff-9,2026-12-24,both,signoff,,,,,,,,"clone of b8cb6a0 (read-back branch, ECO marker sessions): the tile passed again (SIGNOFF PASS dcg_tile); the top stopped in detailed route for memory, so no sign-off of the top; droute.tcl now stops after iteration 7"

@@ -519,3 +519,32 @@ Fixes for the next pass, each from the reports above:
   stand-in router, the Tcl has not run yet.
 - ``record``: the figures move with the design (fewer hold cells), so the
   pass that signs off is recorded with ``--record``.
+
+
+A second pass with the read-back branch (``make-signoff-9``)
+------------------------------------------------------------
+
+``make signoff`` in a clone of b8cb6a0 (the read-back branch on
+``u_clk_end/ack_data`` and the ECO's marker sessions), whose build folder
+took the tile and the top's synthesis and placement from
+``make-signoff-8``'s clone, the same inputs by content hash; the tile's
+sign-off passed again. The tree (``top-cts-15``) moved the 20 read-back
+clock pins behind two delay buffers on each of their 5 leaf nets (2,240
+hold cells; setup +13.7 ps at SS after it). Global route
+(``top-grt-15``) read setup -3.7 ps and hold -23.9 ps before its repairs
+and ended at hold +0.7 ps at FF; its worst setup, -14.9 ps, lies on
+``scan_enable`` into the register file, a path that the flow times with
+the scan controls free and that sign-off's modes hold constant, and the
+next group's worst is +58.8 ps. Detailed route (``top-route-10``) went
+23495, 4667, 4104, 348, 91, 56, 50, 50, and the kernel killed it at 44.9
+GB in its ninth pass, the router's stubborn-tiles iteration, with nothing
+else running on the machine; ``make-signoff-7`` had died in the same pass
+at 44.5 GB, where its record blamed the sign-off run beside it. In
+``make-signoff-8`` that pass took 46 markers to 46. The route stage now
+stops after iteration 7 (commit 3bd7688), and the markers that it leaves
+go on to the grid-via stage and the ECO as before. No sign-off of the top
+was made in this pass, so the read-back branch has not been judged by
+sign-off; the twentieth port register over the window in
+``top-signoff-16`` was likely ``u_clk_end/ack_error`` (328.5 ps), which
+b8cb6a0 left out, and the branch now takes every ``u_clk_end/ack*``
+register (commit 7409e11).
