@@ -49,10 +49,13 @@ cells against the release's 9,503 (656 on the entry registers against
 tile and failed the top on clocks (19 read-back registers, 58.3 ps before
 the mean at SS against 50), routing and lvs (two shorts left by the ECO's
 route) and record (cell area 3.4% under the release's recorded figure).
-The fixes for those (a clock branch of their own for the read-back
-registers, a new ECO route session for nets under markers) are on main and
-have not passed sign-off yet; the release below stays the signed-off one,
-and none of the table's figures come from the new plan.
+The fixes for those (a later clock branch of their own for the read-back
+registers, a new ECO route session for the nets under markers) are on main
+and have not passed sign-off yet: a second pass with them (make-signoff-9)
+was killed for memory in the detailed router's ninth pass (44.9 GB, alone
+on the machine), which the route stage no longer runs. The release below
+stays the signed-off one, and none of the table's figures come from the
+new plan.
 
 The views for chip integration come from the release pass's databases: `make
 handoff` (run handoff-6, runs/handoff.rst) wrote GDS, LEF, Liberty late and
