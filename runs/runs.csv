@@ -166,3 +166,4 @@ top-cts-15,2026-12-24,top,cts,13.7,0.0,6.0,,,,,"make-signoff-9 (clone of b8cb6a0
 top-grt-15,2026-12-24,top,grt,-14.9,-259.0,0.7,0,,,,"make-signoff-9: before repair -3.7/-23.9 ps; 1,416 more hold cells; worst setup on scan_enable into the register file (timed only by the flow, scan controls free); next group +58.8 ps"
 top-route-10,2026-12-24,top,route,,,,,,,,"make-signoff-9: 14 threads, passes 23495, 4667, 4104, 348, 91, 56, 50, 50; the ninth (stubborn tiles) killed by the kernel at 44.9 GB with nothing beside it; the pass ended there"
 make-signoff-9,2026-12-24,both,signoff,,,,,,,,"clone of b8cb6a0 (read-back branch, ECO marker sessions): the tile passed again (SIGNOFF PASS dcg_tile); the top stopped in detailed route for memory, so no sign-off of the top; droute.tcl now stops after iteration 7"
+top-eco-7,2026-12-24,top,eco,,,,,0,,,"scratch: eco_route.tcl of 3bd7688 as the second session on make-signoff-8's repaired database (5_eco_placed.odb of top-eco-6) with the nets of its two markers unrouted (acc[751], acc[911], cfg_rst_n), 14 threads: markers 2244, 136, 112, 2, 0; 32 min, peak 29.3 GB; not taken on to extraction or sign-off"

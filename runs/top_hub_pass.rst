@@ -548,3 +548,14 @@ sign-off; the twentieth port register over the window in
 ``top-signoff-16`` was likely ``u_clk_end/ack_error`` (328.5 ps), which
 b8cb6a0 left out, and the branch now takes every ``u_clk_end/ack*``
 register (commit 7409e11).
+
+The ECO's marker session was then run by hand as a scratch run
+(``top-eco-7``): eco_route.tcl of commit 3bd7688 on ``top-eco-6``'s
+repaired database (``make-signoff-8``'s ``5_eco_placed.odb`` and guides),
+as a second session with the signal nets of the first session's two
+markers unrouted (``acc[751]``, ``acc[911]``, ``cfg_rst_n``), 14 threads.
+It read the three names and unrouted the three nets, and the router ended
+with no marker (2244, 136, 112, 2, 0) in 32 minutes at a peak of 29.3 GB.
+eco_route.sh, which starts such a session in the flow, was not part of
+this run (its logic was tried on a stand-in router); the database was not
+taken on to extraction or sign-off.
