@@ -50,8 +50,9 @@ tile and failed the top on clocks (19 read-back registers, 58.3 ps before
 the mean at SS against 50), routing and lvs (two shorts left by the ECO's
 route) and record (cell area 3.4% under the release's recorded figure).
 The fixes for those (a later clock branch of their own for the read-back
-registers, a new ECO route session for the nets under markers) are on main
-and have not passed sign-off yet: a second pass with them (make-signoff-9)
+registers, a new ECO route session for the nets under markers, which in a
+scratch run on make-signoff-8's repaired database routed to no marker,
+top-eco-7) are on main and have not passed sign-off yet: a second pass with them (make-signoff-9)
 was killed for memory in the detailed router's ninth pass (44.9 GB, alone
 on the machine), which the route stage no longer runs. The release below
 stays the signed-off one, and none of the table's figures come from the
