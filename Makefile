@@ -44,7 +44,7 @@ signoff-early: tile-place tile-abstract top-synth
 	signoff run signoff/dcg.toml -j 8 --early build/top/1_synth.v --out build/signoff/early-dcg
 
 ci: CHECK_FAULT_LEVELS = tile
-ci: lint signoff-function check-reset-x check-reset-x-faults tile-place check-tile-floorplan check-floorplan-faults signoff-early
+ci: lint signoff-function check-reset-x check-reset-x-faults check-reset-order-faults tile-place check-tile-floorplan check-floorplan-faults signoff-early
 	@echo "ci: passed"
 
 # Both levels to GDS, then both sign-off runs and the project's own checks
@@ -61,7 +61,7 @@ ci: lint signoff-function check-reset-x check-reset-x-faults tile-place check-ti
 # beside the top's sign-off run. The top's run needs the tile's report, so it
 # starts after both. The checks take the vectors written at the start
 # (-o vectors), so that none rewrites them while a sign-off bench reads them.
-SIGNOFF_SCRIPTS = check-scan-shift check-reset-x metrics-flat-timing metrics-clock metrics-slvt \
+SIGNOFF_SCRIPTS = check-scan-shift check-reset-x check-reset-order metrics-flat-timing metrics-clock metrics-slvt \
   metrics-utilization metrics-idle-power
 
 signoff:

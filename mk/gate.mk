@@ -16,6 +16,7 @@ RESET_CASES = tests/cases/reset
 RESET_RTL = $(RTL_COMMON) $(RTL_TILE) $(RTL_TOP) tb/cells/ICGx1_ASAP7_75t_L.v
 
 .PHONY: check-scan-shift check-scan-shift-faults check-reset-x check-reset-x-faults \
+  check-reset-order check-reset-order-faults \
   gate-tile-netlist gate-top-netlist
 
 # Write the netlist of database $(1) to $(2)
@@ -106,3 +107,30 @@ check-reset-x-faults:
 	grep 'FAIL' $$folder/error_flag_no_reset.log; \
 	if grep -q 'unknown pslverr' $$folder/clean.log; then echo "faults: error_flag_no_reset: the clean RTL gives it too"; exit 1; fi; \
 	echo "faults: error_flag_no_reset: caught"
+
+# Reset order of the handshake: a one-edge presetn pulse after an accumulator
+# write, with the request toggle and the synchronized reset delayed into clk
+RESET_ORDER = $(PYTHON) scripts/reset_order.py --bench tb/dcg_reset_order_tb.sv
+
+check-reset-order:
+	@$(RESET_ORDER) --sources $(RESET_RTL) --out $(GATE_BUILD)/reset-order
+
+# The clean RTL and the damaged copy run side by side; the damaged one is the
+# clk end as it was before it waited for the request toggle's reset value.
+check-reset-order-faults:
+	@mkdir -p $(GATE_BUILD)/reset-order-faults
+	@folder=$(GATE_BUILD)/reset-order-faults; \
+	FAULT_SOURCE=rtl FAULT_OUTPUT=$$folder/rtl $(PYTHON) $(RESET_CASES)/clk_end_no_clear_wait.py || exit 1; \
+	$(RESET_ORDER) --sources $(RESET_RTL) --out $$folder/clean > $$folder/clean.log 2>&1 & clean=$$!; \
+	$(RESET_ORDER) --sources $(patsubst rtl/%,$(GATE_BUILD)/reset-order-faults/rtl/%,$(RESET_RTL)) \
+	  --out $$folder/clk_end_no_clear_wait > $$folder/clk_end_no_clear_wait.log 2>&1; status=$$?; \
+	wait $$clean; clean_status=$$?; \
+	echo "faults: clean RTL: $$(tail -1 $$folder/clean.log)"; \
+	test $$clean_status -eq 0 && grep -q ': PASS ' $$folder/clean.log || { echo "faults: the clean RTL must pass first"; exit 1; }; \
+	echo "faults: clk_end_no_clear_wait"; \
+	if [ $$status -eq 0 ]; then echo "faults: clk_end_no_clear_wait: NOT CAUGHT, the check passed"; exit 1; fi; \
+	grep -F -m 3 'with no new request' $$folder/clk_end_no_clear_wait.log \
+	  || { echo "faults: clk_end_no_clear_wait: failed without 'with no new request'; see $$folder/clk_end_no_clear_wait.log"; exit 1; }; \
+	tail -1 $$folder/clk_end_no_clear_wait.log; \
+	if grep -q 'with no new request' $$folder/clean.log; then echo "faults: clk_end_no_clear_wait: the clean RTL gives it too"; exit 1; fi; \
+	echo "faults: clk_end_no_clear_wait: caught"

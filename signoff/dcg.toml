@@ -84,7 +84,7 @@ reason = "held by the clk end from c4 until the next access; the master takes th
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn", "u_reset.u_pclk_sync.q"]
-reason = "rst_n and presetn each pass a two-stage synchronizer; the synchronized presetn passes a second one into clk for the clk-side copies"
+reason = "rst_n and presetn each pass a two-stage synchronizer; the synchronized presetn passes a second one into clk for the clk-side copies and the clk end, where it reconverges with the request toggle from u_clk_end.u_req_sync; the clk end holds its handshake in reset until that toggle shows the register file's reset value, so neither order of arrival makes a toggle from before the reset a new request (check-reset-order)"
 
 # Scan
 [[crossing]]

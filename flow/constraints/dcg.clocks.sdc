@@ -18,9 +18,10 @@ set_timing_derate -late 1.05 -net_delay
 # two clk periods (2000 ps, in every mode) leaves one period spare. The index drives the 80-way accumulator read
 # multiplexer, which took 1002.7 ps at placement (top-place-taps5b).
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# The pclk side takes the answer two pclk edges after the acknowledge. A bound of one clk period (1000 ps, in every
-# mode) lets each crossing settle before the synchronized acknowledge can act on it.
-# The same bound holds the acknowledge, the read data and the synchronized reset on their way to pclk.
+# The only register-to-register path from clk to pclk is the acknowledge toggle, u_clk_end.ack into the first stage of
+# u_regfile.u_ack_sync: no reset crosses from clk to pclk, and the read data and error flag take the bound below. A
+# bound of one clk period (1000 ps, in every mode), as on every other crossing, keeps the toggle's delay short against
+# the pclk period, so that the pclk side sees the acknowledge within the synchronizer's two edges and at most one more.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The register file shows the clk end's read data and error flag on prdata and pslverr without a pclk register. They
 # are held from c4, and the master takes them at Q3, two pclk periods or more later. Against their 4000 ps budget

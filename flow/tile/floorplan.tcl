@@ -17,8 +17,10 @@ link_design dcg_tile
 scan_swap scan_enable *meta*
 
 # size the core
-# The routed tile should fill 58% of the core. The tree and repair add 8 to
-# 24% to the scan netlist on this kit, so 15% is taken.
+# The routed tile should fill 58% of the core. The core is sized for 4.3%
+# growth from the scan netlist to the routed tile (clock tree, repair and
+# fill of the timing), the growth measured on the first routed tile, run
+# tile-route-1 (2,121.5 to 2,212.4 um2).
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]

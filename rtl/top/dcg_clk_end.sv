@@ -29,6 +29,7 @@ module dcg_clk_end
 );
 
   logic                 req_sync;
+  logic                 req_clear;
   logic                 req_seen;
   logic [ENTRIES-1:0]   chosen;
   logic [ACC_BITS-1:0]  value;
@@ -41,11 +42,27 @@ module dcg_clk_end
     .q  (req_sync)
   );
 
+  // The APB reset reaches this end through u_reset/u_cfg_sync and the request
+  // toggle through u_req_sync, and nothing orders the two here: after a reset
+  // that clears a request toggle of 1, rst_n can rise while req_sync still
+  // shows the 1, which req_seen's reset value would take as a new request.
+  // The handshake therefore stays in reset until req_sync has shown the
+  // register file's reset value, 0. A pclk period of five clk periods or more
+  // (interface, Transfers to the clk side) makes that 0 arrive before any new
+  // request can.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_clear <= 1'b0;
+    end else if (!req_sync) begin
+      req_clear <= 1'b1;
+    end
+  end
+
   // Detect the toggle, then act and acknowledge at the next edge. The request
   // fields and the pclk registers have been stable since the request toggled,
   // so they are used here without a second register.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !req_clear) begin
       req_seen <= 1'b0;
       access <= 1'b0;
       ack <= 1'b0;

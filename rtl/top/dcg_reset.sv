@@ -25,8 +25,11 @@ module dcg_reset (
   );
 
   // The configuration copies and the clk end of the handshake take the APB
-  // reset after the pclk side, so they never leave reset before the register
-  // file has been cleared.
+  // reset through a second synchronizer on clk, so they follow pclk_rst_n at
+  // the third clk edge after it changes. Nothing orders that against the
+  // request toggle, which crosses on its own synchronizer: the clk end holds
+  // its handshake in reset until the synchronized toggle shows the register
+  // file's reset value.
   dcg_sync u_cfg_sync (
     .clk(clk),
     .d  (pclk_rst_n),
