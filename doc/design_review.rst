@@ -118,7 +118,7 @@ and the verification page lists what each run checks.
      - The first vector taken is the one captured at the third edge after the
        rise, and an accumulator access during a ``clk`` reset ends with an
        error.
-     - ``reset_clk`` and ``reset_pclk`` (accesses in the first cycle after
+     - ``reset_clk`` and ``reset_apb`` (accesses in the first cycle after
        each reset)
    * - DR-11
      - Activity flops kept early beside each root gate capture tile inputs
@@ -184,6 +184,13 @@ and the verification page lists what each run checks.
        written from a request that the ``pclk`` side then reset.
      - medium
      - The ``clk`` side is reset from the ``pclk`` side's synchronized reset,
-       so it leaves reset only after the ``pclk`` registers and their request
-       have been reset.
-     - ``reset_pclk`` (a short pulse while a write is pending)
+       and enters reset before the ``pclk`` registers leave it, given a
+       ``pclk`` period of at least five ``clk`` periods.
+       The reset and the request toggle reach the ``clk`` end through
+       separate synchronizers, so the ``clk`` end leaves reset only once its
+       synchronized toggle shows the register file's reset value, and a
+       toggle from before the pulse is never taken as a new request.
+     - ``reset_apb`` (a short pulse while a write is pending);
+       ``check-reset-order`` (a one-edge pulse after an accumulator write,
+       with the request toggle delayed by 0 to 900 ps and the synchronized
+       reset by 0 or 600 ps on their way into ``clk``)

@@ -216,8 +216,10 @@ of the ``clk`` mean at SS, 38.1 ps at TT and 43.2 ps at FF, and the 81
 In ``shift``, with the scan ports' registers counted too, the spread is at
 most 102.6 ps on ``clk`` and 25.6 ps on ``pclk``, both at SS.
 
-``clk`` and ``pclk`` are asynchronous, and the block needs no phase or
-frequency relation between them.
+``clk`` and ``pclk`` are asynchronous, and the block needs no phase relation
+between them.
+For the frequency, the ``pclk`` period must be at least five ``clk`` periods
+(interface, Transfers to the ``clk`` side).
 Data crosses between them only through the request and acknowledge handshake
 of the register file, with a two-stage synchronizer on the request and
 another on the acknowledge.
@@ -272,10 +274,15 @@ At power-up, hold ``rst_n`` low until ``presetn`` has been low for three
 ``pclk`` edges and ``clk`` has then made three more edges.
 The ``clk`` end of the handshake is reset only from ``presetn``, and before
 that reset has arrived it could write one accumulator.
+The reset and the request toggle reach the ``clk`` end through separate
+synchronizers, so the ``clk`` end stays in reset until its synchronized
+request toggle shows the register file's reset value; a toggle from before a
+``presetn`` pulse is never taken as a new request or acknowledge.
 After ``rst_n`` rises, the first vector taken is the one captured at the
 third ``clk`` edge after the rise.
 After ``presetn`` rises, the first APB transfer accepted is the one whose
-setup phase ends at the third ``pclk`` edge after the rise.
+setup phase ends at the third ``pclk`` edge after the rise; an earlier one
+ends with ``pslverr`` = 0 and has no effect.
 A reset of ``clk`` alone keeps the configuration, and a reset of ``pclk``
 alone returns ``CONTROL``, ``MIX`` and ``RTZ`` to 0 and keeps the
 accumulators.

@@ -63,7 +63,8 @@ Ports
      - in
      - ``clk``
      - north
-     - bit ``i`` is 1 when the error of phase ``i`` is negative
+     - bit ``i`` is 1 when the DAC's output of phase ``i`` is below its ideal
+       value
    * - ``code``
      - 832
      - out
@@ -331,6 +332,7 @@ Registers are 32 bits wide, at word addresses, and reserved bits read as 0.
 Writes follow ``pstrb`` byte by byte.
 A write to ``ACC[i]`` takes bits [19:16] from byte 2, so byte 3 has no
 effect.
+An accumulator write takes effect whatever its byte strobes.
 A read of ``CONTROL``, ``MIX``, ``RTZ`` or ``PARAMS`` ends with no wait state.
 A write to ``PARAMS`` and any access to an address outside the map ends with
 no wait state and ``pslverr`` = 1, has no effect, and reads 0.
@@ -342,6 +344,7 @@ Transfers to the ``clk`` side
 
 A write to ``CONTROL``, ``MIX`` or ``RTZ`` and every access to ``ACC[i]`` go
 through a request and acknowledge handshake to the ``clk`` side.
+The ``pclk`` period must be at least five ``clk`` periods.
 Let ``P1`` be the ``pclk`` edge that ends the transfer's setup phase.
 A configuration write updates the ``pclk`` register at ``P1``.
 Let ``c1`` be the first ``clk`` edge after ``P1``.
@@ -383,11 +386,12 @@ Concurrent requests
        (``STEP`` and ``DELAY`` follow the cycles given above)
    * - configuration write during a ``clk`` reset
      - completes normally and is kept through the reset
-   * - accumulator access during a ``clk`` reset
+   * - accumulator access during a ``clk`` reset, that is with the top in
+       reset at ``c4`` (edges ``r + 2`` to ``h + 1``)
      - no effect, ends with ``pslverr`` = 1, and a read returns 0
    * - accumulator access pending when a ``clk`` reset begins
      - no effect, ends with ``pslverr`` = 1, since the access is judged at
-       ``c4`` against the reset as it stands then
+       ``c4`` against the top's reset as it stands then
    * - two APB transfers
      - APB allows one at a time, so none can meet
 
@@ -412,7 +416,8 @@ history are cleared.
 A vector is lost when a register that holds it is reset.
 The top takes the tiles' output registers as they stand, so after a reset of
 one edge (top at ``r + 2``, tiles at ``r + 3``) the vector that the tiles held
-at ``r + 2`` still shows its code in cycle ``r + 3``, while its regressors
+at ``r + 2`` still shows its code, with ``code_valid`` equal to its
+``sample_valid``, in cycle ``r + 3``, while its regressors
 change no accumulator because the top's reset has cleared its ``A``.
 A reset of ``clk`` alone keeps the configuration, because the ``clk``-side
 copies and the ``clk`` end of the handshake are reset from ``presetn``.
@@ -421,14 +426,21 @@ The first vectors after it use the programmed masks.
 When ``presetn`` is low at ``pclk`` edge ``r``, the ``pclk`` registers are in
 reset at edges ``r + 2`` onwards, and the ``clk``-side copies from the third
 ``clk`` edge after ``pclk`` edge ``r + 1``.
-They leave reset in the same order, the ``clk``-side copies about three ``clk``
-cycles after the ``pclk`` registers, so a copy never leaves reset before its
-``pclk`` register has been reset.
+When ``presetn`` is high again at ``pclk`` edge ``h``, the ``pclk`` registers
+leave reset at edge ``h + 2`` and the ``clk``-side copies at the third ``clk``
+edge after ``pclk`` edge ``h + 1``.
+The ``clk`` end of the handshake leaves reset with the copies or later: it
+stays in reset until its synchronized request toggle shows the register
+file's reset value, so neither end takes a toggle from before the reset as a
+new request or acknowledge.
 The first APB transfer accepted after ``presetn`` rises is the one whose
 setup phase ends at the third ``pclk`` edge after the rise.
+Start no transfer before then, since an earlier one ends with ``pslverr`` = 0
+and has no effect.
 A reset of ``pclk`` alone returns ``CONTROL``, ``MIX`` and ``RTZ`` and their
 copies to 0, which disables adaptation, and keeps the accumulators.
-A transfer in progress when ``presetn`` falls is abandoned.
+A transfer in progress when ``presetn`` falls is abandoned, and its
+``clk``-side action may or may not take place.
 
 At power-up, hold ``rst_n`` low until ``presetn`` has been low for three
 ``pclk`` edges and ``clk`` has made three more edges.

@@ -320,8 +320,15 @@ one edge after the top.
 Its output resets the ``pclk`` flops and passes a second two-stage
 synchronizer on ``clk``, whose output resets the ``clk``-side configuration
 and the ``clk`` end of the handshake.
-The ``clk`` end therefore leaves reset only after the ``pclk`` side has been
-reset, whatever the width of the ``presetn`` pulse.
+That synchronizer does not order the ``clk`` end's release against the
+request toggle, which crosses on a synchronizer of its own, so the ``clk`` end
+also holds its handshake in reset until the synchronized toggle shows the
+register file's reset value, 0.
+With a ``pclk`` period of at least five ``clk`` periods (interface, Transfers
+to the ``clk`` side), the ``clk`` end is in reset with its acknowledge at 0
+before the register file leaves reset, and the toggle's reset value reaches it
+before any new request can, so neither end takes a toggle from before the
+reset as a new request or acknowledge.
 
 Every flip-flop is a scan flop except the first stage of each synchronizer.
 No ASAP7 scan flop has an asynchronous reset, so every reset is synchronous.
@@ -493,9 +500,10 @@ Floorplan
 
 The tile's core is sized from its own netlist, not from the plan's first
 estimate.
-Its cell area after the scan swap is grown by 15%, the middle of the 8 to
-24% that the clock tree and timing repair add on this kit, and divided by the
-58% target utilization, at a width of about twice the height.
+Its cell area after the scan swap is grown by 4.3%, the growth that the
+clock tree and timing repair added on the first routed tile (run
+``tile-route-1``, 2,121.5 to 2,212.4 um2), and divided by the 58% target
+utilization, at a width of about twice the height.
 
 .. list-table::
    :header-rows: 1
@@ -504,21 +512,21 @@ Its cell area after the scan swap is grown by 15%, the middle of the 8 to
      - Value
    * - cell area after the scan swap
      - 2,121.5 um2
-   * - routed estimate (+15%)
-     - 2,439.7 um2
+   * - routed estimate (+4.3%)
+     - 2,212.7 um2
    * - core at 58%
-     - 91.692 x 45.900 um (4,208.7 um2, 170 rows)
+     - 87.264 x 43.740 um (3,816.9 um2, 162 rows)
    * - die
-     - 93.852 x 48.060 um
-   * - placed utilization (taps included)
-     - 50.7%
+     - 89.424 x 45.900 um
+   * - placed utilization (taps included, ``make-signoff-12``)
+     - 56.1%
 
 The plan's first outline, about 107 x 54 um, was made for a tile of 24,000
 cells.
 The tile synthesizes to 14,831 cells at ``TAPS = 5``, the setting nearest that
 estimate, so the outline follows the real area.
-The routed utilization is measured once the tile is routed, and the core is
-corrected then if it misses 58%.
+The first routed tile, on a core sized for 15% growth, filled 53.0% of it
+(``tile-route-1``), so the core was corrected once to the measured growth.
 
 The tile's pins are on three edges.
 The window samples, their masks and valids and ``next_valid`` are on the west
@@ -596,13 +604,13 @@ one track to put its pins on tracks, and the placed channels measure 11.84 to
      - At ``TAPS = 5``
    * - die width
      - 2 strips + 3 tiles + 2 channels
-     - 329.292 um
+     - 316.008 um
    * - die height
      - 2 strips + 6 tiles + 5 channels
-     - 371.520 um
+     - 358.560 um
    * - hub
      - 1 tile wide, 2 tiles and 1 channel high
-     - 93.852 x 108.0 um
+     - 89.424 x 103.68 um
 
 The west strip holds the sample port register and the window fan-out, the
 north strip the register file and the error port register, the east strip the code port register, and the south strip the
