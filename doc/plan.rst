@@ -44,8 +44,20 @@ mutant (Verification, Mutants).
 The next commit gives the assertion a start condition (``rst_n`` low at two
 edges in a row) and two flags for it, because the tile's gate simulation
 failed the first form before the reset had acted (Verification, Mutants).
-Synthesis removes the assertion and its flags, so the netlist is the one of
-``10417f2``.
+Synthesis removes the assertion and its flags.
+
+A fourth change, in commit ``04cff61``, adds one flop to the ``clk`` end of
+the handshake, ``req_clear``, which holds the handshake in reset after a
+``presetn`` reset until the synchronized request toggle shows the register
+file's reset value.
+Its reason is a failing test: after a one-edge ``presetn`` pulse that
+followed an accumulator write, with the request toggle 300 to 900 ps later
+into ``clk`` than the synchronized reset, the ``clk`` end left reset while
+its synchronized toggle still showed the write's request, repeated the write
+and lost what adaptation had learned since (``check-reset-order``, which
+fails 3 of its 8 cases on the RTL before the change and passes all 8 after
+it).
+The top's netlist is the one of that commit.
 
 Units
 -----

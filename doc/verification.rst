@@ -388,6 +388,21 @@ inputs and passes only when every one of them is caught.
        idle cycles
      - the error flag of the register file without its reset
        (``check-reset-x-faults``, in CI)
+   * - ``check-reset-order``
+     - runs the RTL in Icarus with a bench that stands in for the first
+       stages of ``u_clk_end/u_req_sync`` and ``u_reset/u_cfg_sync``, so that
+       the request toggle and the synchronized ``presetn`` reach ``clk``
+       with delays of their own (0, 300, 600 and 900 ps, and 0 or 600 ps),
+       at the rated ``pclk`` period of 10 ns and at the shortest allowed,
+       5 ns.
+       In each of the 8 cases of each period it writes ``MIX``, ``CONTROL`` (``ADAPT`` 1,
+       ``STEP`` 7) and ``ACC[5]``, adapts for 60 cycles, idles, gives a
+       one-edge ``presetn`` pulse and reads ``ACC[5]``: the ``clk`` end must
+       not act without a request, the accumulator must keep what adaptation
+       learned, and the read must return it
+     - the ``clk`` end without its wait for the toggle's reset value, the
+       RTL before commit ``04cff61``, at 10 ns (``check-reset-order-faults``,
+       in CI, which runs the clean RTL at 10 ns beside it)
    * - ``metrics-flat-timing``
      - times both netlists flat in OpenSTA with the top's extraction and the
        tile's once per instance, each corner in its own session, in both
@@ -416,6 +431,10 @@ Known gaps in these checks:
 * The scan check takes its expected output from the chain that it traces in
   the same netlist, so two flops swapped within a chain still pass.
 * Verilator is two-state, so the scan check cannot see unknown values.
+* The reset-order check delays the crossings in steps of 300 and 600 ps at
+  one phase of ``clk`` against ``pclk`` (``clk`` edges 300 ps after ``pclk``
+  edges), and it models a late first stage as a later arrival, not as
+  metastability.
 * The scan check's bad inputs damage the tile's netlist only, because each
   build of the top takes about four minutes.
 * Flat timing reads the top's constraints, whose port budgets count from the

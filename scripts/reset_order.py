@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--cases", type=int, default=8)
+    parser.add_argument("--pclk-ns", type=int, default=10)
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
     out = Path(arguments.out)
@@ -58,10 +59,12 @@ def main():
         fail(f"Icarus could not compile the bench; see {log}")
 
     # Run every case; the bench prints one FAIL line per broken rule
-    say("running the cases")
+    say(f"running the cases at a pclk period of {arguments.pclk_ns} ns")
     log = out / "order.log"
-    status = run(["vvp", "-n", str(out / "order.vvp")], log, arguments.timeout)
+    status = run(["vvp", "-n", str(out / "order.vvp"), f"+pclk_ns={arguments.pclk_ns}"], log, arguments.timeout)
     lines = log.read_text().splitlines()
+    if f"PCLK {arguments.pclk_ns:.1f} ns" not in lines:
+        fail(f"the bench did not take the pclk period of {arguments.pclk_ns} ns; see {log}")
     for line in lines:
         if line.startswith("FAIL "):
             say(line)
@@ -77,7 +80,8 @@ def main():
         fail(f"{cases} cases ran, expected {arguments.cases}")
     if failures or errors or verdict[0] != "RESET ORDER PASS":
         fail(f"{failures} broken rules and {len(errors)} simulator errors over {cases} cases")
-    say(f"PASS no action without a request and every accumulator kept over {cases} cases, "
+    say(f"PASS no action without a request and every accumulator kept over {cases} cases at pclk "
+        f"{arguments.pclk_ns} ns, "
         f"in {time.time() - began:.0f} s")
 
 

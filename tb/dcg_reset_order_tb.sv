@@ -68,14 +68,25 @@ module dcg_reset_order_tb;
     .scan_out    (scan_out)
   );
 
-  // pclk edges at 10 m ns, clk edges 300 ps after each pclk edge
+  // pclk edges at P m ns from 10 ns on, with P = 10 (the rated period) or
+  // +pclk_ns=P (5, the shortest that the interface allows); clk edges 300 ps
+  // after each pclk edge
+  realtime pclk_ns = 10.0;
+
   initial begin
+    if ($value$plusargs("pclk_ns=%f", pclk_ns))
+      $display("PCLK %0.1f ns", pclk_ns);
+    if (pclk_ns < 5.0 || pclk_ns != $floor(pclk_ns)) begin
+      $display("FAIL pclk period %0.3f ns: whole ns of at least 5 ns", pclk_ns);
+      $display("RESET ORDER FAIL");
+      $finish;
+    end
     #10.0;
     forever begin
       pclk = 1'b1;
-      #5.0;
+      #(pclk_ns / 2.0);
       pclk = 1'b0;
-      #5.0;
+      #(pclk_ns / 2.0);
     end
   end
 
@@ -123,7 +134,8 @@ module dcg_reset_order_tb;
 
   task automatic fail(input string reason);
     failures++;
-    $display("FAIL req delay %0.0f ps, reset delay %0.0f ps: %s", req_delay * 1000.0, rst_delay * 1000.0, reason);
+    $display("FAIL pclk %0.0f ns, req delay %0.0f ps, reset delay %0.0f ps: %s", pclk_ns, req_delay * 1000.0,
+             rst_delay * 1000.0, reason);
   endtask
 
   // One APB transfer, driven 200 ps after a pclk edge and sampled 300 ps
@@ -144,12 +156,12 @@ module dcg_reset_order_tb;
     penable = 1'b1;
     waited = 0;
     forever begin
-      #9.5;
+      #(pclk_ns - 0.5);
       if (pready === 1'b1) break;
       waited++;
       if (waited >= PREADY_LIMIT) begin
-        $display("FAIL req delay %0.0f ps, reset delay %0.0f ps: pready timeout at 0x%03h", req_delay * 1000.0,
-                 rst_delay * 1000.0, addr);
+        $display("FAIL pclk %0.0f ns, req delay %0.0f ps, reset delay %0.0f ps: pready timeout at 0x%03h", pclk_ns,
+                 req_delay * 1000.0, rst_delay * 1000.0, addr);
         $display("RESET ORDER FAIL");
         $finish;
       end
