@@ -431,6 +431,10 @@ Known gaps in these checks:
 * The scan check takes its expected output from the chain that it traces in
   the same netlist, so two flops swapped within a chain still pass.
 * Verilator is two-state, so the scan check cannot see unknown values.
+* Sign-off's bench cannot reach inside the design, so none of its runs shows
+  what ``req_clear`` in the ``clk`` end does: a mutant that holds it at 1
+  (the RTL before commit ``04cff61``) would survive sign-off's mutant check,
+  and only ``check-reset-order`` catches it.
 * The reset-order check delays the crossings in steps of 300 and 600 ps at
   one phase of ``clk`` against ``pclk`` (``clk`` edges 300 ps after ``pclk``
   edges), and it models a late first stage as a later arrival, not as
