@@ -196,3 +196,8 @@ handoff-7,2026-12-24,both,handoff,,,,,,,,"make handoff at 4 threads on tile-fina
 make-signoff-11,2026-12-24,both,signoff,6.6,0.0,3.8,,0,8254.8,59768,"clean clone of 8b04885, restarted at a5287f1 in the same clone after the hold swap (2cebe50) and the --record run: SIGNOFF PASS dcg_tile and dcg; every project check passed (flat timing, scan shift, reset, SLVT 13.3%, utilization, idle 2.86%); 5,279 hold cells"
 tile-signoff-20,2026-12-24,tile,signoff,166.0,0.0,5.5,,0,2220.7,15144,"signoff run --release on tile-final-11 (make-signoff-11's clone, 2 cores): SIGNOFF PASS dcg_tile, 27 groups"
 top-signoff-21,2026-12-24,top,signoff,6.6,0.0,3.8,,0,8254.8,59768,"signoff run --release on top-final-15 (make-signoff-11's clone, 6 cores): SIGNOFF PASS dcg, 29 groups, record included"
+reset-order-1,2026-12-25,top,rtl,,,,,,,,"tb/dcg_reset_order_tb.sv on the RTL of e822e98 (before req_clear), Icarus, 21 cases (request toggle delayed 0 to 900 ps in 150 ps steps, synchronized presetn 0 to 600 ps in 300 ps steps), pclk 10 ns: 20 broken rules; with the reset undelayed and the toggle 300 to 900 ps late the clk end acted twice after the pulse and ACC[5] read 0x00100 in place of what adaptation had learned"
+reset-order-2,2026-12-25,top,rtl,,,,,,,,"the same bench on 04cff61 (req_clear): 21 of 21 cases pass, 220 s"
+reset-order-3,2026-12-25,top,rtl,,,,,,,,"make check-reset-order on a729fd7: 8 cases at pclk 10 ns and 8 at 5 ns pass (79 and 76 s side by side); make check-reset-order-faults: the clk end without req_clear caught in 3 of 8 cases ('with no new request')"
+top-bench-fix,2026-12-25,top,signoff,,,,,,,,"signoff run --only design,bench,coverage on the RTL of 04cff61: design, bench (13 items) and coverage pass"
+top-mutants-fix,2026-12-25,top,signoff,,,,,,,,"signoff run --only mutants,crossings,rtl,structure on 04cff61 (RTL only, no layout): mutants PASS, 497 s, the four survivors of the earlier top runs (clock gate test enable, req_write enable, read_sel setup condition, history_valid clear in tile 14); rtl, structure and crossings could not run without the layout"
