@@ -201,3 +201,13 @@ reset-order-2,2026-12-25,top,rtl,,,,,,,,"the same bench on 04cff61 (req_clear): 
 reset-order-3,2026-12-25,top,rtl,,,,,,,,"make check-reset-order on a729fd7: 8 cases at pclk 10 ns and 8 at 5 ns pass (79 and 76 s side by side); make check-reset-order-faults: the clk end without req_clear caught in 3 of 8 cases ('with no new request')"
 top-bench-fix,2026-12-25,top,signoff,,,,,,,,"signoff run --only design,bench,coverage on the RTL of 04cff61: design, bench (13 items) and coverage pass"
 top-mutants-fix,2026-12-25,top,signoff,,,,,,,,"signoff run --only mutants,crossings,rtl,structure on 04cff61 (RTL only, no layout): mutants PASS, 497 s, the four survivors of the earlier top runs (clock gate test enable, req_write enable, read_sel setup condition, history_valid clear in tile 14); rtl, structure and crossings could not run without the layout"
+tile-final-12,2026-12-25,tile,final,166.0,0.0,5.5,0,0,2220.7,15144,"make-signoff-12 (clean clone of e822e98 with the RTL of 04cff61, then a729fd7): the tile to GDS; the figures of tile-final-11; router 4961, 416, 249, 6, 1, 1, 0"
+top-cts-18,2026-12-25,top,cts,10.6,0.0,4.2,,,,,"make-signoff-12 (04cff61 RTL): 2,175 hold cells (the database counts 2,175, as the log says)"
+top-grt-18,2026-12-25,top,grt,-8.1,-133.2,-2.3,0,,,,"make-signoff-12: the log reports 390 and 290 hold cells but 2,121 appear in the database (hold16628 to hold18750); worst setup on scan_enable into the register file (flow only)"
+top-route-13,2026-12-25,top,route,,,,,37,,,"make-signoff-12: violations 22657, 4359, 3638, 361, 58, 38, 37, 37 in 36 min, all 37 on M3 against a supply; grid-via stage removed 70 vias, 0 markers left"
+top-eco-12,2026-12-25,top,eco,13.1,0.0,11.2,,0,,,"make-signoff-12: before repair setup -4.0 ps, hold -10.5 ps; 800 hold cells (658 endpoints), 814 cells, 1,544 nets; route markers 103, 87, 4, 4, 0; eco_vt: 0 swaps"
+top-final-16,2026-12-25,top,final,13.1,0.0,11.2,,0,8045.9,57950,"make-signoff-12 first start: 5,096 hold cells (2,175 + 2,121 + 800); 13.9% SLVT; picture runs/images/dcg_top_routed_pass12.png"
+tile-signoff-21,2026-12-25,tile,signoff,166.0,0.0,5.5,,0,2220.7,15144,"make-signoff-12 first start: SIGNOFF PASS dcg_tile, 27 groups"
+top-signoff-22,2026-12-25,top,signoff,13.1,0.0,11.2,,0,8045.9,57950,"make-signoff-12 first start: SIGNOFF FAIL, 28 groups passed, record failed on cell area (8,045.9 against 8,254.9) and synth_cells (49,171 against 50,770) recorded from make-signoff-11's RTL; project checks all passed (flat func SS +13.1, hold FF +5.5; idle 2.94%)"
+top-synth-old,2026-12-25,top,synth,,,,,,,50786,"scratch: make top-synth of e822e98 (before req_clear) on this machine: 50,786 instances in 1_synth.v against 49,187 for 04cff61; ABC maps the whole top differently (AND2 -222, NAND2 -213, XNOR2 -183, XOR2 -141 among others)"
+top-record-2,2026-12-25,top,signoff,13.1,0.0,11.2,,,8045.9,57950,"make-signoff-12: signoff run --only bench,size,placement,routing,power,slack,sdc,constrained,exceptions --record on top-final-16: SIGNOFF PARTIAL, 9 groups passed; wrote runs/signoff.csv"

@@ -5,19 +5,19 @@ dcg,bench_idle_end_ns,3355
 dcg,bench_idle_start_ns,2665
 dcg,bench_latency_cycles,8
 dcg,bench_samples_per_cycle,16
-dcg,cell_area_um2,8254.85
+dcg,cell_area_um2,8045.9
 dcg,core_area_um2,111855
 dcg,die_area_um2,113308
 dcg,excepted_endpoints,6944
 dcg,exceptions,11
-dcg,hold_slack_ns,0.003827
+dcg,hold_slack_ns,0.011199
 dcg,max_delays_ns,8
 dcg,period_ns,1
-dcg,power_mw,152.693
-dcg,setup_slack_ns,0.006645
-dcg,synth_cells,50770
-dcg,timed_endpoints,35720
-dcg,wire_length_um,1.09915e+06
+dcg,power_mw,152.392
+dcg,setup_slack_ns,0.0131
+dcg,synth_cells,49171
+dcg,timed_endpoints,35724
+dcg,wire_length_um,1.09721e+06
 dcg_tile,bench_full_end_ns,2494
 dcg_tile,bench_full_start_ns,105
 dcg_tile,bench_idle_end_ns,3355
