@@ -72,7 +72,8 @@ and the verification page lists what each run checks.
        tile 0.40% and 0.34% (runs ``top-signoff-14``, ``tile-signoff-13``
        in ``make-signoff-6``); make-signoff-11 reads VDD 2.12% and VSS
        2.13%, tile 0.40% and 0.34% (``top-signoff-20``,
-       ``tile-signoff-19``)
+       ``tile-signoff-19``), and make-signoff-12 VDD 2.12% and VSS 2.01%,
+       tile 0.40% and 0.34% (``top-signoff-23``, ``tile-signoff-22``)
    * - DR-6
      - A 96 x 48 um tile at 58% leaves 2,673 um2, and the routed tile would
        land at 64 to 74%.
@@ -88,7 +89,8 @@ and the verification page lists what each run checks.
        output drivers of the fourth pass the tile routes at 58.6%
        (``tile-final-5``, rebuilt as ``tile-final-6`` in ``make-signoff-5``
        and as ``tile-final-7`` in ``make-signoff-6``, the release pass, and
-       as ``tile-final-11`` in ``make-signoff-11``)
+       as ``tile-final-11`` in ``make-signoff-11`` and ``tile-final-12``
+       in ``make-signoff-12``)
    * - DR-7
      - Tap 0 of phase 0 needs phase 15 of vector n-1, which the bank had
        overwritten.
@@ -133,7 +135,8 @@ and the verification page lists what each run checks.
        ``tile-final-7`` in ``make-signoff-6``, the release pass, whose
        ``clocks`` check passes at both levels (``tile-signoff-13``,
        ``top-signoff-14``), and again in ``make-signoff-11``
-       (``tile-signoff-19``, ``top-signoff-20``)
+       (``tile-signoff-19``, ``top-signoff-20``) and ``make-signoff-12``
+       (``tile-signoff-22``, ``top-signoff-23``)
    * - DR-12
      - A sweep that never stops keeps every table clocked in idle, and one
        that stops with the accumulators can leave tables a pass behind.
@@ -150,8 +153,10 @@ and the verification page lists what each run checks.
        ``make-signoff-2`` on ``top-final-6``), and 2.80% on the fifth
        pass's (201.28 mW and 5.64 mW, ``make-signoff-5`` on
        ``top-final-8``), 2.80% on the release pass's (201.53 mW and
-       5.64 mW, ``make-signoff-6`` on ``top-final-10``), and 2.86% on
-       make-signoff-11's (200.53 mW and 5.74 mW, on ``top-final-15``)
+       5.64 mW, ``make-signoff-6`` on ``top-final-10``), 2.86% on
+       make-signoff-11's (200.53 mW and 5.74 mW, on ``top-final-15``), and
+       2.94% on make-signoff-12's (200.02 mW and 5.88 mW, on
+       ``top-final-16``)
    * - DR-13
      - Adaptation runs with D = 20 and STEP = 7 and is disabled. The
        regressor gate closes at once, so no edge clears the history, and the

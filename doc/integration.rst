@@ -17,44 +17,43 @@ What the ports do, cycle by cycle, is specified in the interface
 
 The block is signed off at both levels (see Open items for what sign-off
 did not check).
-The figures in this guide come from the pass ``make-signoff-11`` of the
-main branch after release 1.0, which has the RTL of the release and a new
-clock plan for the top.
-``make signoff`` built it from a clean clone of commit ``8b04885`` and was
-started again in the same clone at commit ``a5287f1``, whose post-route
-threshold-voltage swap also repairs hold, with the stages whose inputs had
-not changed kept.
-Its top was given its clock tree in ``top-cts-17``, routed globally in
-``top-grt-17`` and in detail in ``top-route-12``, repaired after routing by
-the post-route ECO ``top-eco-10``, given its threshold-voltage swaps in
-``top-eco-11``, and finished and extracted in ``top-final-15``.
-Its sign-off run ``top-signoff-20`` printed SIGNOFF PASS.
-The tiles inside are those of ``tile-final-11``, which signed off in
-``tile-signoff-19``.
+The figures in this guide come from the pass ``make-signoff-12`` of the
+main branch after release 1.0, which has the second clock plan for the top
+and the repaired reset order of the APB handshake (commit ``04cff61``).
+``make signoff`` built it from a clean clone and was started again in the
+same clone at commit ``1d6f120``, whose only change for the build was the
+recorded figures of sign-off's record check, with every stage kept.
+Its top was given its clock tree in ``top-cts-18``, routed globally in
+``top-grt-18`` and in detail in ``top-route-13``, repaired after routing by
+the post-route ECO ``top-eco-12``, and finished and extracted in
+``top-final-16``.
+Its sign-off run ``top-signoff-23`` printed SIGNOFF PASS.
+The tiles inside are those of ``tile-final-12``, which signed off in
+``tile-signoff-22``.
 
 Release 1.0 (tag ``v1.0``) is the earlier pass ``make-signoff-6``, and its
 figures are in runs/top_pass6.rst.
 ``make handoff`` writes the views of the databases in your build folder.
-On this pass's databases it ran as ``handoff-7``, and the views of release
+On this pass's databases it ran as ``handoff-8``, and the views of release
 1.0 are those of ``handoff-6`` on ``make-signoff-6``.
 
 Outline and pins
 ----------------
 
 The block is a rectangle of 316.008 x 358.560 um (113,307.8 um2), with its
-core 1.08 um inside each edge (run ``top-final-15``).
+core 1.08 um inside each edge (run ``top-final-16``).
 Each tile inside it measures 89.424 x 45.900 um.
 
-.. figure:: ../runs/images/dcg_top_routed_pass11.png
+.. figure:: ../runs/images/dcg_top_routed_pass12.png
 
-   The routed block, run ``top-final-15``.
+   The routed block, run ``top-final-16``.
 
 Signal pins are 0.024 um wide and 0.5 um deep and sit on routing tracks at a
 pitch of 0.048 um.
 Pins on the west and east edges are on M4, and pins on the north and south
 edges are on M5.
 The table gives the pin centres in the block's coordinates, with the origin at
-the lower-left corner, as the final DEF of ``top-final-15``
+the lower-left corner, as the final DEF of ``top-final-16``
 (``build/top/6_final.def``) has them.
 The positions in the table were read again from that DEF and are unchanged
 from release 1.0.
@@ -121,7 +120,7 @@ from release 1.0.
 The supply pins are the M9 straps described under Power.
 
 Signals inside the block are routed on M2 to M7, and the sign-off routing
-check of ``top-signoff-20`` finds no signal wire above M7.
+check of ``top-signoff-23`` finds no signal wire above M7.
 The tiles route on M1 to M5.
 The supply grid uses M1 and M2 rails, M6 and M7 straps and a mesh on M8 and
 M9 that covers the whole outline.
@@ -157,64 +156,64 @@ With a ``BUFx4_ASAP7_75t_L`` driving the pin, the insertion delay is:
      - Run
    * - ``clk``
      - SS
-     - 379.3
-     - 276.7 to 416.4
-     - the top's 7,278
-     - ``top-signoff-20``, ``metrics-clock`` in ``make-signoff-11``
+     - 370.5
+     - 284.5 to 440.0
+     - the top's 7,279
+     - ``top-signoff-23``, ``metrics-clock`` in ``make-signoff-12``
    * - ``clk``
      - TT
-     - 290.8
+     - 283.7
      - not measured
-     - the top's 7,278
-     - ``top-signoff-20``
+     - the top's 7,279
+     - ``top-signoff-23``
    * - ``clk``
      - FF
-     - 243.1
-     - 178.0 to 286.3
-     - the top's 7,278
-     - ``top-signoff-20``, ``metrics-clock`` in ``make-signoff-11``
+     - 236.6
+     - 185.2 to 304.3
+     - the top's 7,279
+     - ``top-signoff-23``, ``metrics-clock`` in ``make-signoff-12``
    * - ``clk``
      - SS
-     - 407.4
-     - 276.7 to 444.3
-     - all 41,806, tiles included
-     - ``metrics-clock`` in ``make-signoff-11``
+     - 406.0
+     - 284.5 to 450.4
+     - all 41,807, tiles included
+     - ``metrics-clock`` in ``make-signoff-12``
    * - ``clk``
      - FF
-     - 262.0
-     - 178.0 to 290.3
-     - all 41,806, tiles included
-     - ``metrics-clock`` in ``make-signoff-11``
+     - 261.6
+     - 185.2 to 304.3
+     - all 41,807, tiles included
+     - ``metrics-clock`` in ``make-signoff-12``
    * - ``pclk``
      - SS
-     - 163.1
-     - 156.5 to 188.8
+     - 163.8
+     - 152.4 to 177.6
      - 84
-     - ``top-signoff-20``, ``metrics-clock`` in ``make-signoff-11``
+     - ``top-signoff-23``, ``metrics-clock`` in ``make-signoff-12``
    * - ``pclk``
      - TT
-     - 123.6
+     - 124.9
      - not measured
      - 84
-     - ``top-signoff-20``
+     - ``top-signoff-23``
    * - ``pclk``
      - FF
-     - 101.7
-     - 96.5 to 123.4
+     - 103.0
+     - 95.3 to 112.8
      - 84
-     - ``top-signoff-20``, ``metrics-clock`` in ``make-signoff-11``
+     - ``top-signoff-23``, ``metrics-clock`` in ``make-signoff-12``
 
 The tiles' registers arrive after the top's mean, with the tile means from
-401.0 to 428.5 ps at SS and from 255.0 to 278.0 ps at FF (``metrics-clock``
-in ``make-signoff-11``).
+395.5 to 434.5 ps at SS and from 251.8 to 288.8 ps at FF (``metrics-clock``
+in ``make-signoff-12``).
 At TT only the means were measured (by the sign-off run), and the flat
 arrival across the tiles was measured at SS and FF alone.
-In ``func`` the 1,128 ``clk`` registers on port paths lie within 36.8 ps
-of the ``clk`` mean at SS, 38.1 ps at TT and 43.2 ps at FF, and the 81
-``pclk`` registers within 16.2, 14.1 and 12.7 ps of the ``pclk`` mean
-(``top-signoff-20``).
+In ``func`` the 1,128 ``clk`` registers on port paths lie within 30.8 ps
+of the ``clk`` mean at SS, 32.4 ps at TT and 36.6 ps at FF, and the 81
+``pclk`` registers within 13.7, 11.5 and 9.8 ps of the ``pclk`` mean
+(``top-signoff-23``).
 In ``shift``, with the scan ports' registers counted too, the spread is at
-most 102.6 ps on ``clk`` and 25.6 ps on ``pclk``, both at SS.
+most 69.3 ps on ``clk`` and 13.7 ps on ``pclk``, both at SS.
 
 ``clk`` and ``pclk`` are asynchronous, and the block needs no phase relation
 between them.
@@ -288,7 +287,7 @@ alone returns ``CONTROL``, ``MIX`` and ``RTZ`` to 0 and keeps the
 accumulators.
 The interface, section Resets, gives the reset rules to the cycle.
 
-The four-state reset check (``check-reset-x`` in ``make-signoff-11``) started
+The four-state reset check (``check-reset-x`` in ``make-signoff-12``) started
 the RTL with each flop unknown, released the resets after ``clk`` edge 28 and
 ``pclk`` edge 3, and found ``code_valid``, ``code``, ``pready``, ``pslverr``
 and ``scan_out`` known in reset and in the idle cycles that followed.
@@ -377,21 +376,21 @@ In both modes each input, the clocks included, is driven by a
 transition of 320 ps.
 No port meets logic without a buffer between.
 With these budgets, and timed with the tiles' Liberty views, the block's
-worst slacks over both modes in ``top-signoff-20`` are 6.6 ps of setup at
-SS and 3.8 ps of hold at FF.
-Of that run's port paths, the outputs meet setup by 91.0 ps at SS and hold
-by 49.6 ps at FF in ``func`` (both on ``code``).
+worst slacks over both modes in ``top-signoff-23`` are 13.1 ps of setup at
+SS and 11.2 ps of hold at FF.
+Of that run's port paths, the outputs meet setup by 122.3 ps at SS and hold
+by 48.4 ps at FF in ``func`` (both on ``code``).
 Timed flat, with the tiles' netlists and extracted parasitics, the worst
-slacks are the same 6.6 ps of setup at SS and 5.5 ps of hold at FF, the
+slacks are the same 13.1 ps of setup at SS and 5.5 ps of hold at FF, the
 latter on a path inside a tile (``metrics-flat-timing`` in
-``make-signoff-11``).
+``make-signoff-12``).
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, and its supply pins are the
 straps of an M9 mesh over the whole outline.
-The grid of ``top-final-15`` is:
+The grid of ``top-final-16`` is:
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +424,7 @@ On M8 and M9, a ``VDD`` strap and a ``VSS`` strap lie 10 um apart in each
 20 um.
 The ``VDD`` pins are 15 M9 straps with centres at x = 16.08 to 296.08 um,
 and the ``VSS`` pins 16 straps at x = 6.08 to 306.08 um, each running from
-y = 1.071 to 357.489 um (``build/top/6_final.def`` of ``top-final-15``).
+y = 1.071 to 357.489 um (``build/top/6_final.def`` of ``top-final-16``).
 
 The block is fed from bumps over it, with a 16 um pad every 50 um on each
 rail and the two rails in a checkerboard.
@@ -468,16 +467,16 @@ If your bump map feeds the straps elsewhere, compute the drop again.
    * - top
      - 2.5%
      - 2.12% (14.8 mV)
-     - 2.13% (14.9 mV)
-     - ``top-signoff-20``
+     - 2.01% (14.0 mV)
+     - ``top-signoff-23``
    * - tile
      - 0.5%
      - 0.40% (2.8 mV)
      - 0.34% (2.4 mV)
-     - ``tile-signoff-19``
+     - ``tile-signoff-22``
 
-Added rail by rail, the worst drops of the two levels come to 2.51% on
-``VDD`` and 2.47% on ``VSS``, within the 3%.
+Added rail by rail, the worst drops of the two levels come to 2.52% on
+``VDD`` and 2.34% on ``VSS``, within the 3%.
 No run computed the drop through both grids at once; the tile's drop was
 computed with ideal supplies on its 16 M5 pin shapes of each rail.
 
@@ -490,15 +489,15 @@ The table gives the power of one copy at TT.
      - Power
      - Run
    * - the whole bench run ``workload`` (3,404.9 ns), each tile counted with
-       the 7.537 mW of the tile's sign-off run ``tile-signoff-19``
-     - 152.7 mW
-     - ``top-signoff-20``
+       the 7.537 mW of the tile's sign-off run ``tile-signoff-22``
+     - 152.4 mW
+     - ``top-signoff-23``
    * - full load, with a valid vector in each pipeline stage
-     - 200.53 mW
-     - ``metrics-idle-power`` in ``make-signoff-11``
+     - 200.02 mW
+     - ``metrics-idle-power`` in ``make-signoff-12``
    * - idle
-     - 5.74 mW
-     - ``metrics-idle-power`` in ``make-signoff-11``
+     - 5.88 mW
+     - ``metrics-idle-power`` in ``make-signoff-12``
 
 The next section gives how the last two were measured.
 Power at SS and FF was not measured, and neither was the drop under
@@ -511,8 +510,8 @@ Idle means that samples are invalid, adaptation is frozen and the clocks are
 running (the interface, section Idle).
 In idle the root clock gates close and each code pair is (0, 0).
 The specification limits idle power to 15% of full load, and the block draws
-2.86% (``metrics-idle-power`` in ``make-signoff-11``, on ``top-final-15``
-and the tile of ``tile-final-11``).
+2.94% (``metrics-idle-power`` in ``make-signoff-12``, on ``top-final-16``
+and the tile of ``tile-final-12``).
 
 .. list-table::
    :header-rows: 1
@@ -527,20 +526,20 @@ and the tile of ``tile-final-11``).
      - Top's own (mW)
    * - full load
      - 105 to 2,494
-     - 200.53
-     - 125.46
-     - 74.10
+     - 200.02
+     - 125.14
+     - 73.92
      - 0.96
-     - 156.82
-     - 43.71
+     - 156.80
+     - 43.22
    * - idle
      - 2,665 to 3,355
-     - 5.74
-     - 3.25
-     - 1.04
+     - 5.88
+     - 3.33
+     - 1.09
      - 1.46
-     - 3.06
-     - 2.69
+     - 3.05
+     - 2.82
 
 Both windows come from one gate-level run of the bench's ``workload``
 scenario, with ``clk`` at 1 ns and ``pclk`` at 10 ns throughout and
@@ -617,7 +616,7 @@ Hold both at 1 to shift and at 0 in functional operation.
 The shift clock period is 10 ns on both clocks.
 Each chain stays in one clock domain, so ``clk`` and ``pclk`` need no phase
 relation in shift either.
-The shift check (``check-scan-shift`` in ``make-signoff-11``) shifted a random
+The shift check (``check-scan-shift`` in ``make-signoff-12``) shifted a random
 pattern of 5,323 bits through all nine chains at once on the routed
 netlists, with the functional inputs held at 0 (the resets included), and
 compared all 47,907 bits that came out.
@@ -691,17 +690,18 @@ The kit has one set of RC rules, which serves the slow and the fast corner,
 so there is one extraction and one SPEF file for each level.
 The constraints take their clock reference from the sign-off tool's
 ``/opt/signoff/sdc.tcl``, which must be present where they are read.
-The figures in this guide are those of ``make-signoff-11``, and views made
+The figures in this guide are those of ``make-signoff-12``, and views made
 from another build must be read with that build's runs.
 
 ``make handoff`` builds the views of both levels.
 Its pin check and its model check passed on this pass's build (run
-``handoff-7``).
+``handoff-8``), with each corner's timing view written in a session of its
+own.
 The pin check found the 1,221 pins of the block and the 363 of the tile in
 their LEF files as in their databases, and on hold at SS and FF every
 output group of both levels read within +0.0 ps of flat timing.
-The checks' bad inputs (``make handoff-faults``) were not run on this pass.
-On the fifth pass's build (run ``handoff-5``) the checks caught 11 of 11.
+On the same views the checks caught 11 of 11 bad inputs
+(``make handoff-faults``, run ``handoff-faults-8``).
 The views of release 1.0 are those of ``handoff-6``, whose result is given
 in the README, section Release 1.0.
 
@@ -712,20 +712,21 @@ that the top gives them, without the tile SDC's 40 fF budget on top.
 Open items
 ----------
 
-The block is signed off at both levels by ``make-signoff-11``.
-The top's sign-off run ``top-signoff-20`` printed SIGNOFF PASS for ``dcg``
-with 29 groups passed, and the tile's run ``tile-signoff-19`` printed
+The block is signed off at both levels by ``make-signoff-12``.
+The top's sign-off run ``top-signoff-23`` printed SIGNOFF PASS for ``dcg``
+with 29 groups passed, and the tile's run ``tile-signoff-22`` printed
 SIGNOFF PASS for ``dcg_tile`` with 27.
 The same run's project checks (flat timing, clock arrival, SLVT share,
-utilization, idle power, scan shift and the four-state reset) ran too, and
-its closing line reads that every step passed.
+utilization, idle power, scan shift, the four-state reset and the reset
+order of the handshake) ran too, and its closing line reads that every step
+passed.
 These remain open:
 
 * DRC ran on a sample of windows: on 231 of the block's 1,152 in
-  ``top-signoff-20``, the other 921 not checked, and on 36 of the tile's 45
-  in ``tile-signoff-19``.
+  ``top-signoff-23``, the other 921 not checked, and on 36 of the tile's 45
+  in ``tile-signoff-22``.
   Markers in rules that the sign-off tool sets aside because stock blocks
-  break them too were not judged (215,655 markers in 18 rules on the top,
+  break them too were not judged (212,948 markers in 18 rules on the top,
   10,369 in 12 on the tile).
   No draw with another seed was run on this pass's database.
   The draws on the release database are given in the README, section
@@ -733,13 +734,13 @@ These remain open:
 * ASAP7 has no device-level LVS deck here, so LVS traced the metal and vias
   to the cells' pins and extracted no devices; the top's LVS traced to the
   tiles' pins, and the inside of the tile was traced in the tile's own run
-  (``tile-signoff-19``).
+  (``tile-signoff-22``).
 * The post-route ECO's detailed route keeps a violation report of its own
   (``build/top/reports/5_eco_drc.rpt``), apart from sign-off's checks.
-  In ``top-eco-10`` that route ended with 0 violations (2,281, 143, 112, 5
-  and 0 over its five iterations), and the grid-via stage after it found no
+  In ``top-eco-12`` that route ended with 0 violations (2,375, 103, 87, 4,
+  4 and 0 over its six iterations), and the grid-via stage after it found no
   marker.
 * The new clock plan reduced the cells that hold repair inserts but did not
-  remove them: 5,279 of the 59,768 cells of the final top
-  (``top-final-15``) are ``BUFx2_ASAP7_75t_L`` cells named by hold repair,
+  remove them: 5,096 of the 57,950 cells of the final top
+  (``top-final-16``) are ``BUFx2_ASAP7_75t_L`` cells named by hold repair,
   against 9,503 of 63,963 in release 1.0.

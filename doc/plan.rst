@@ -504,8 +504,12 @@ trees), not of size.
 With the tile's 15,144 routed cells (``tile-final-7``) the whole block places
 306,267 cells, against the 400,000 first estimated.
 The second clock plan takes the top's own count to 59,768 (``top-final-15``,
-``make-signoff-11``), of which 5,279 are hold delay cells, and the whole
-block to 302,072 with the tiles of ``tile-final-11``.
+``make-signoff-11``), of which 5,279 are hold delay cells.
+With the repaired reset order of commit ``04cff61`` the top synthesizes to
+49,171 cells (44,714 without buffers and ties, ``top-signoff-23``) and
+routes to 57,950 (``top-final-16``, ``make-signoff-12``), of which 5,096
+are hold delay cells, and the whole block to 300,254 with the tiles of
+``tile-final-12``.
 
 Floorplan
 ---------

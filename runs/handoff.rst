@@ -148,3 +148,21 @@ both modes at SS and FF (every output group's hold +0.0 ps). The model
 again leaves the same 36 port checks under ``set_max_delay`` to the netlist.
 ``make handoff-faults`` was not run on these views. The views are built,
 not committed, and no release has been tagged from them.
+
+Views of make-signoff-12 (``handoff-8``)
+----------------------------------------
+
+``make handoff THREADS=4`` in make-signoff-12's clone (commit 1d6f120's
+builds), on ``tile-final-12`` and ``top-final-16``, beside the ``--record``
+run and the second start's sign-off runs: 1,235 s, every check passed.
+Each corner's timing view of each level was written in an OpenROAD session
+of its own (flow/handoff/liberty.tcl, one session per corner).
+``check_pins`` matched the tile's 363 pins and the top's 1,221 in name,
+layer, side and position, with 31 strap shapes of VDD and VSS on the top,
+and ``check_model`` read no port better than the design at either level, in
+both modes at SS and FF: every output group's hold +0.0 ps, and at most
+16.9 ps pessimistic on the top's inputs. The model leaves the same 36 port
+checks under ``set_max_delay`` to the netlist.
+``make handoff-faults`` on these views (``handoff-faults-8``) caught 11 of
+11 bad inputs. The views are built, not committed, and no release has been
+tagged from them.

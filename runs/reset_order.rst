@@ -82,3 +82,79 @@ Runs on the repaired RTL:
      - ``signoff run --only mutants`` on ``04cff61``
      - passes, 497 s, with the four survivors of the earlier top runs; the
        draw took no mutant in ``req_clear``
+
+The layout: ``make-signoff-12``
+-------------------------------
+
+The change reaches the top's netlist (one flop and its gating), so the
+block was built again rather than patched: one ``make signoff`` in a clean
+clone, started at 05:03 on the RTL of ``04cff61`` with the tile's
+floorplan comment and the constraint comment of that commit, and brought to
+``a729fd7`` before the top's first stage (no input of a stage changed).
+No ECO script or metal patch of the earlier layout is left unused by it:
+the post-route ECO, the grid-via stage and the swap stage all ran as the
+flow has them, and the swap stage found nothing to do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run
+     - Result
+   * - tile, to GDS
+     - ``tile-final-12``
+     - the figures of ``tile-final-11``: setup +166.0 ps, hold +5.5 ps,
+       15,144 cells, 58.6%; router 4,961, 416, 249, 6, 1, 1, 0
+   * - top synthesis
+     - first start
+     - 49,171 cells (50,770 in make-signoff-11); a scratch synthesis of
+       ``e822e98`` on this machine (``top-synth-old``) gives 50,786, so the
+       drop follows the RTL change: ABC maps the whole top differently
+       (AND2 -222, NAND2 -213, XNOR2 -183, XOR2 -141 among others)
+   * - clock tree
+     - ``top-cts-18``
+     - setup +10.6 ps, hold +4.2 ps; 2,175 hold cells
+   * - global route
+     - ``top-grt-18``
+     - 0 overflow; setup -8.1 ps on ``scan_enable`` into the register file
+       (flow only), hold -2.3 ps; the log reports 390 and 290 hold cells,
+       the database gains 2,121 (names ``hold16628`` to ``hold18750``)
+   * - detailed route and grid vias
+     - ``top-route-13``
+     - 36 min; 22,657, 4,359, 3,638, 361, 58, 38, 37, 37; all 37 on M3
+       against a supply; 70 grid vias removed, 0 markers left
+   * - post-route ECO
+     - ``top-eco-12``
+     - before repair setup -4.0 ps, hold -10.5 ps; 800 hold cells on 658
+       endpoints, 814 cells and 1,544 nets; its route 2,375, 103, 87, 4, 4,
+       0; after it setup +13.1 ps, hold +11.2 ps, so the swap stage made 0
+       swaps
+   * - final
+     - ``top-final-16``
+     - setup +13.1 ps (SS), hold +11.2 ps (FF); 57,950 cells, 8,045.9 um2,
+       13.9% SLVT, 5,096 hold cells (2,175 + 2,121 + 800)
+   * - sign-off, first start
+     - ``tile-signoff-21``, ``top-signoff-22``
+     - tile SIGNOFF PASS; top every group but record, which failed on cell
+       area (8,045.9 against 8,254.9) and synthesized cells (49,171 against
+       50,770), the figures of make-signoff-11's RTL; every project check
+       passed
+   * - record
+     - ``top-record-2``
+     - ``signoff run --record`` on ``top-final-16`` wrote runs/signoff.csv
+       (commit ``1d6f120``)
+   * - sign-off, second start
+     - ``tile-signoff-22``, ``top-signoff-23``
+     - at ``1d6f120`` in the same clone, every stage kept: SIGNOFF PASS
+       ``dcg_tile`` (27 groups) and SIGNOFF PASS ``dcg`` (29 groups,
+       record included); every project check passed, ``check-reset-order``
+       among them (8 cases at 10 ns and 8 at 5 ns); 47 min
+
+The hold cells were counted in each stage's database with the same name
+pattern as scripts/hold_cells.tcl: 2,175 after the tree, 4,296 after global
+route, 4,296 after detailed route and 5,096 at the end. The tree's and the
+ECO's counts match their logs; at global route the two repairs' messages
+(``RSZ-0032``) give 680 where 2,121 cells came in, 1,441 short.
+make-signoff-11's logs added up to 4,123 hold cells against 5,279 in its
+database (1,156 short); its stage databases are not on this machine, so
+that difference was not traced to a stage, but it is of the same kind.
