@@ -31,8 +31,11 @@ Its sign-off run ``top-signoff-23`` printed SIGNOFF PASS.
 The tiles inside are those of ``tile-final-12``, which signed off in
 ``tile-signoff-22``.
 
+This pass is release 1.1 (tag ``v1.1``): both levels also passed the
+release bars on its databases (``tile-signoff-23``, ``top-signoff-24``).
 Release 1.0 (tag ``v1.0``) is the earlier pass ``make-signoff-6``, and its
-figures are in runs/top_pass6.rst.
+figures are in runs/top_pass6.rst; it has the reset-order fault that commit
+``04cff61`` repaired (Resets).
 ``make handoff`` writes the views of the databases in your build folder.
 On this pass's databases it ran as ``handoff-8``, and the views of release
 1.0 are those of ``handoff-6`` on ``make-signoff-6``.

@@ -39,6 +39,19 @@ The first start took 3 h 21 min on 15 cores (the top's detailed
 route 36 min, its ECO with the ECO's route 61 min), the `--record` run
 6 min.
 
+## Release 1.1
+
+Release 1.1 is tagged `v1.1`. It is make-signoff-12, the pass that the
+Status section and the table below describe: signed off at both levels and
+under the release bars on the same databases (`signoff run --release`:
+tile-signoff-23 and top-signoff-24, `SIGNOFF PASS`), with its views built
+by `make handoff` (handoff-8), whose checks passed and caught 11 of 11 bad
+inputs (handoff-faults-8). Against release 1.0 it has the repaired reset
+order of the APB handshake (04cff61, a change of function: release 1.0 can
+repeat an accumulator write after a one-edge `presetn` pulse) and the second
+clock plan of the top. Its DRC was judged on sign-off's own draw of windows
+only (see DRC below). doc/integration.rst is its guide.
+
 ## Release 1.0
 
 Release 1.0 is tagged `v1.0`. Its figures come from one `make signoff` of
@@ -59,8 +72,7 @@ runs/handoff.rst, 1,235 s at 4 threads) built every view of both levels,
 each corner's timing view in a session of its own, and both checks passed
 (363 and 1,221 pins; no port read better than the design). `make
 handoff-faults` on these views caught 11 of 11 bad inputs.
-doc/integration.rst gives the figures of this pass. No release has been
-tagged from it yet.
+doc/integration.rst gives the figures of this pass, release 1.1.
 
 DRC: sign-off's drc draws a sample of the top's windows. On the release
 database seven more draws (`--seed` 1 to 7, runs top-drc-seed1 to -seed7)
