@@ -190,7 +190,7 @@ and the verification page lists what each run checks.
      - medium
      - The ``clk`` side is reset from the ``pclk`` side's synchronized reset,
        and enters reset before the ``pclk`` registers leave it, given a
-       ``pclk`` period of at least five ``clk`` periods.
+       ``pclk`` period of at least seven ``clk`` periods.
        The reset and the request toggle reach the ``clk`` end through
        separate synchronizers, so the ``clk`` end leaves reset only once its
        synchronized toggle shows the register file's reset value, and a

@@ -220,7 +220,7 @@ most 69.3 ps on ``clk`` and 13.7 ps on ``pclk``, both at SS.
 
 ``clk`` and ``pclk`` are asynchronous, and the block needs no phase relation
 between them.
-For the frequency, the ``pclk`` period must be at least five ``clk`` periods
+For the frequency, the ``pclk`` period must be at least seven ``clk`` periods
 (interface, Transfers to the ``clk`` side).
 Data crosses between them only through the request and acknowledge handshake
 of the register file, with a two-stage synchronizer on the request and

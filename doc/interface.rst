@@ -344,7 +344,7 @@ Transfers to the ``clk`` side
 
 A write to ``CONTROL``, ``MIX`` or ``RTZ`` and every access to ``ACC[i]`` go
 through a request and acknowledge handshake to the ``clk`` side.
-The ``pclk`` period must be at least five ``clk`` periods.
+The ``pclk`` period must be at least seven ``clk`` periods.
 Let ``P1`` be the ``pclk`` edge that ends the transfer's setup phase.
 A configuration write updates the ``pclk`` register at ``P1``.
 Let ``c1`` be the first ``clk`` edge after ``P1``.

@@ -336,9 +336,22 @@ That synchronizer does not order the ``clk`` end's release against the
 request toggle, which crosses on a synchronizer of its own, so the ``clk`` end
 also holds its handshake in reset until the synchronized toggle shows the
 register file's reset value, 0.
-With a ``pclk`` period of at least five ``clk`` periods (interface, Transfers
-to the ``clk`` side), the ``clk`` end is in reset with its acknowledge at 0
-before the register file leaves reset, and the toggle's reset value reaches it
+The interface's limit on the ``pclk`` period, seven ``clk`` periods
+(Transfers to the ``clk`` side), comes from the shortest ``presetn`` pulse.
+When ``presetn`` is low at ``pclk`` edge ``r`` alone, the synchronized
+``presetn`` falls at edge ``r + 1`` and the register file leaves reset at
+``r + 3``, taking its acknowledge synchronizer as it stands.
+The ``clk`` end's acknowledge of 0 must therefore reach the first stage of
+``u_regfile/u_ack_sync`` before edge ``r + 2``, one ``pclk`` period after
+the fall.
+On the way, the synchronized ``presetn`` reaches ``u_reset/u_cfg_sync``
+within 2,000 ps (the bound from ``pclk`` to ``clk``), the ``clk`` end is
+reset at the third ``clk`` edge after it arrives, that is within three
+``clk`` periods, and the acknowledge reaches ``u_ack_sync`` within 1,000 ps
+(the bound from ``clk`` to ``pclk``): six ``clk`` periods in all.
+Seven leave one ``clk`` period to spare.
+With that period the ``clk`` end is in reset with its acknowledge at 0 before
+the register file leaves reset, and the toggle's reset value reaches it
 before any new request can, so neither end takes a toggle from before the
 reset as a new request or acknowledge.
 

@@ -394,7 +394,7 @@ inputs and passes only when every one of them is caught.
        the request toggle and the synchronized ``presetn`` reach ``clk``
        with delays of their own (0, 300, 600 and 900 ps, and 0 or 600 ps),
        at the rated ``pclk`` period of 10 ns and at the shortest allowed,
-       5 ns.
+       7 ns.
        In each of the 8 cases of each period it writes ``MIX``, ``CONTROL`` (``ADAPT`` 1,
        ``STEP`` 7) and ``ACC[5]``, adapts for 60 cycles, idles, gives a
        one-edge ``presetn`` pulse and reads ``ACC[5]``: the ``clk`` end must
@@ -439,6 +439,11 @@ Known gaps in these checks:
   one phase of ``clk`` against ``pclk`` (``clk`` edges 300 ps after ``pclk``
   edges), and it models a late first stage as a later arrival, not as
   metastability.
+* The reset-order check delays neither crossing up to its bound in the
+  constraints (2,000 ps into ``clk``, 1,000 ps into ``pclk``), and it does
+  not delay the acknowledge into ``u_regfile/u_ack_sync`` at all.
+  The limit of seven ``clk`` periods on the ``pclk`` period therefore rests on
+  its derivation from those bounds (plan, Clocks and resets), not on a run.
 * The scan check's bad inputs damage the tile's netlist only, because each
   build of the top takes about four minutes.
 * Flat timing reads the top's constraints, whose port budgets count from the

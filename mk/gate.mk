@@ -112,13 +112,13 @@ check-reset-x-faults:
 # write, with the request toggle and the synchronized reset delayed into clk
 RESET_ORDER = $(PYTHON) scripts/reset_order.py --bench tb/dcg_reset_order_tb.sv
 
-# At the rated pclk period of 10 ns and at the shortest allowed, 5 ns, side by side
+# At the rated pclk period of 10 ns and at the shortest allowed, 7 ns, side by side
 check-reset-order:
-	@$(RESET_ORDER) --sources $(RESET_RTL) --pclk-ns 5 --out $(GATE_BUILD)/reset-order-5ns \
-	  > $(GATE_BUILD)/reset-order-5ns.log 2>&1 & short=$$!; \
+	@$(RESET_ORDER) --sources $(RESET_RTL) --pclk-ns 7 --out $(GATE_BUILD)/reset-order-7ns \
+	  > $(GATE_BUILD)/reset-order-7ns.log 2>&1 & short=$$!; \
 	$(RESET_ORDER) --sources $(RESET_RTL) --pclk-ns 10 --out $(GATE_BUILD)/reset-order-10ns; status=$$?; \
 	wait $$short; short_status=$$?; \
-	cat $(GATE_BUILD)/reset-order-5ns.log; \
+	cat $(GATE_BUILD)/reset-order-7ns.log; \
 	test $$status -eq 0 && test $$short_status -eq 0
 
 # The clean RTL and the damaged copy run side by side; the damaged one is the

@@ -69,15 +69,15 @@ module dcg_reset_order_tb;
   );
 
   // pclk edges at P m ns from 10 ns on, with P = 10 (the rated period) or
-  // +pclk_ns=P (5, the shortest that the interface allows); clk edges 300 ps
+  // +pclk_ns=P (7, the shortest that the interface allows); clk edges 300 ps
   // after each pclk edge
   realtime pclk_ns = 10.0;
 
   initial begin
     if ($value$plusargs("pclk_ns=%f", pclk_ns))
       $display("PCLK %0.1f ns", pclk_ns);
-    if (pclk_ns < 5.0 || pclk_ns != $floor(pclk_ns)) begin
-      $display("FAIL pclk period %0.3f ns: whole ns of at least 5 ns", pclk_ns);
+    if (pclk_ns < 7.0 || pclk_ns != $floor(pclk_ns)) begin
+      $display("FAIL pclk period %0.3f ns: whole ns of at least 7 ns", pclk_ns);
       $display("RESET ORDER FAIL");
       $finish;
     end

@@ -47,8 +47,8 @@ module dcg_clk_end
   // that clears a request toggle of 1, rst_n can rise while req_sync still
   // shows the 1, which req_seen's reset value would take as a new request.
   // The handshake therefore stays in reset until req_sync has shown the
-  // register file's reset value, 0. A pclk period of five clk periods or more
-  // (interface, Transfers to the clk side) makes that 0 arrive before any new
+  // register file's reset value, 0. A pclk period within the interface's
+  // limit (Transfers to the clk side) makes that 0 arrive before any new
   // request can.
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -99,7 +99,10 @@ Open items:
   port checks bounded by `set_max_delay` are left to the netlist
   (dcg.notes).
 - The reset-order check models the two crossings into `clk` as delays in
-  steps at one phase of the clocks, not as metastability, and sign-off's
+  steps at one phase of the clocks, not as metastability, delays neither up
+  to its bound in the constraints and leaves the acknowledge into `pclk`
+  undelayed, so the `pclk` limit of seven `clk` periods rests on its
+  derivation from those bounds (doc/plan.rst, Clocks and resets); sign-off's
   bench cannot reach inside the design to show what `req_clear` does
   (doc/verification.rst, Known gaps).
 - Hold repair's log messages undercount the cells that it inserts at global
@@ -148,7 +151,7 @@ runs/top_pass6.rst.
 | Bench, coverage, mutants, gate simulation | sign-off's bars | pass at both levels, gate simulation on both final netlists | tile-signoff-22, top-signoff-23 |
 | Scan shift | every chain shifts every bit | tile 2 chains of 1,079 flops; top 9 chains, 41,886 flops, the longest 5,226; pass on both routed netlists | check-scan-shift |
 | Reset, four-state | no control output unknown after reset | pass (`code_valid`, `code`, `pready`, `pslverr`, `scan_out`) | check-reset-x, also in CI |
-| Reset order of the handshake | a `presetn` pulse of one edge keeps the accumulators (interface, Resets) | pass in 8 cases at `pclk` 10 ns and 8 at 5 ns; the RTL before 04cff61 fails 3 of 8 | check-reset-order, also in CI (10 ns) |
+| Reset order of the handshake | a `presetn` pulse of one edge keeps the accumulators (interface, Resets) | pass in 8 cases at `pclk` 10 ns and 8 at 7 ns; the RTL before 04cff61 fails 3 of 8 | check-reset-order (reset-order-4), also in CI (10 ns) |
 | Coverage | at least 90% of lines and branches | 100% of lines and branches at both levels | signoff `coverage` |
 
 The project checks (metrics-*, check-*) are those that `make signoff` ran in
@@ -173,7 +176,7 @@ needs it and writes none of its checks.
 | `make top-place`, `make top-final` | the top through placement on the tile's views, and on to its clock tree, routing, post-route ECO (left out with `TOP_ECO=0`), extraction and GDS |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and every project check below |
 | `make check-scan-shift`, `make check-reset-x` | scan shift through every chain of both routed netlists; the four-state reset run |
-| `make check-reset-order` | a one-edge `presetn` pulse after an accumulator write, with the request toggle and the synchronized reset delayed into `clk`, at `pclk` 10 and 5 ns (RTL, Icarus) |
+| `make check-reset-order` | a one-edge `presetn` pulse after an accumulator write, with the request toggle and the synchronized reset delayed into `clk`, at `pclk` 10 and 7 ns (RTL, Icarus) |
 | `make metrics-flat-timing`, `metrics-clock`, `metrics-slvt`, `metrics-utilization`, `metrics-idle-power` | flat timing, clock arrival across the hierarchy, SLVT share, utilization and the idle power ratio, on the final databases |
 | `make handoff` | the views of both levels from the final databases into build/handoff, their manifest, and the pin and model checks |
 | `make handoff-faults`, `handoff-faults-tile` | the hand-off checks on bad inputs, which must fail |
