@@ -601,18 +601,19 @@ Chain 8 shifts on ``pclk``, holds the 82 ``pclk`` flops, and drives
    * - Chains
      - Clock
      - Flops per chain
-   * - 0, 1, 3, 4, 6
+   * - 0, 2, 4, 6
      - ``clk``
-     - 5,225
-   * - 2, 5, 7
+     - 5,225, of which 909 are the top's
+   * - 1, 3, 5, 7
      - ``clk``
-     - 5,226
+     - 5,226, of which 910 are the top's
    * - 8
      - ``pclk``
      - 82
 
-The 41,885 flops on the chains are all the flip-flops of the block but the
-first stages of the five synchronizers.
+The 41,886 flops on the chains, 7,276 of the top's on the ``clk`` chains
+and its 82 ``pclk`` flops on chain 8 among them, are all the flip-flops of
+the block but the first stages of the five synchronizers.
 ``scan_enable`` selects shift and holds the clock gates open, and
 ``test_mode`` reaches the tiles, whose logic does not use it.
 Hold both at 1 to shift and at 0 in functional operation.

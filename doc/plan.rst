@@ -439,8 +439,8 @@ balanced tree put them. A routed pass with it (scratch run ``top-eco-5``)
 kept 5,460 hold cells, 353 of them on the entry registers, but failed
 sign-off's clocks and slack groups. Sign-off times the top with the tiles'
 views, so its port budgets and its 50 ps window for the port registers
-count from the mean over the top's own 7,278 ``clk`` registers, not over
-the flat chip. The hub is 5,690 of them and pulls that mean early with it
+count from the mean over the top's own ``clk`` registers (7,278 in that
+pass), not over the flat chip. The hub is 5,690 of them and pulls that mean early with it
 (384.1 ps at SS against 412.8 in the release), while the port registers
 stayed on their trunks: the sample and error banks behind the register
 tree's seven delay buffers, the code bank behind its gate and two delay
