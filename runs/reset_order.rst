@@ -49,12 +49,13 @@ reset clears it, it is set once ``req_sync`` is 0, and the handshake flops
 (``req_seen``, ``access``, ``ack``) stay in reset until it is set.
 The register file resets the toggle to 0, so a 1 seen before that is always
 a level from before the reset.
-The interface now requires a ``pclk`` period of at least five ``clk``
-periods (Transfers to the ``clk`` side).
-At that ratio the ``clk`` end is in reset, with its acknowledge at 0, before
-the register file leaves reset, and the toggle's 0 reaches the ``clk`` end
-before any new request can, so the wait always ends and neither end takes a
-toggle from before the reset as a new one.
+With the repair the interface required a ``pclk`` period of at least five
+``clk`` periods, a figure that counted no crossing delay; it is now seven
+(last section).
+At the required ratio the ``clk`` end is in reset, with its acknowledge at 0,
+before the register file leaves reset, and the toggle's 0 reaches the ``clk``
+end before any new request can, so the wait always ends and neither end
+takes a toggle from before the reset as a new one.
 
 Runs on the repaired RTL:
 
@@ -158,3 +159,41 @@ ECO's counts match their logs; at global route the two repairs' messages
 make-signoff-11's logs added up to 4,123 hold cells against 5,279 in its
 database (1,156 short); its stage databases are not on this machine, so
 that difference was not traced to a stage, but it is of the same kind.
+
+The ``pclk`` limit, from the crossing bounds
+-------------------------------------------
+
+After a one-edge ``presetn`` pulse at ``pclk`` edge ``r``, the register file
+leaves reset at ``r + 3`` and takes its acknowledge synchronizer as it
+stands, so the ``clk`` end's acknowledge of 0 must reach the first stage of
+``u_regfile/u_ack_sync`` before edge ``r + 2``.
+The five-period limit counted no crossing delay.
+With the constraints' bounds, 2,000 ps for the synchronized ``presetn`` into
+``u_reset/u_cfg_sync`` and 1,000 ps for the acknowledge into
+``u_ack_sync``, and the ``clk`` end's reset at the third ``clk`` edge after
+the arrival, the path takes up to six ``clk`` periods.
+At a period of five, a read of ``ACC[5]`` as the first transfer after the
+pulse could then see the acknowledge from before the reset, end in its first
+access cycle with the read data of the last transfer before the pulse, and
+leave the ``clk`` end to perform the read after the transfer had ended.
+Commit ``1ff1b1f`` sets the limit at seven ``clk`` periods, which leaves one
+to spare, derives it in the plan (Clocks and resets) and runs
+``check-reset-order`` at 7 ns in place of 5 ns.
+The logic is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - ``reset-order-4``
+     - ``make check-reset-order`` on ``1ff1b1f``: the 8 cases at ``pclk``
+       10 ns and at 7 ns, side by side; the bench at 6 ns
+     - both periods pass (87 and 84 s); at 6 ns the bench stops with
+       ``pclk period 6.000 ns: whole ns of at least 7 ns``
+
+The check does not delay the acknowledge into ``u_ack_sync``, and it delays
+the other two crossings by at most 900 and 600 ps, below their bounds, so it
+cannot show the failure at five periods or its absence at seven: the limit
+rests on the derivation above.
