@@ -293,6 +293,20 @@ the clock gate above, and ``tile-signoff-13`` an activity flop stuck at 1
 (``adapt_seen[0]``) and the reset of two activity flops lost
 (``write_seen``, ``valid_seen``), all in the table above.
 
+The top's sign-off runs on the RTL with ``req_clear`` (``top-signoff-22``
+to ``top-signoff-25``) drew one more survivor, 92: "bit 0
+of a constant inverted in 'if (!rst_n || !req_clear) begin', in the logic of
+``u_clk_end.access``", that is ``access`` set rather than cleared while the
+``clk`` end is in reset.
+Sign-off's bench gives no one-edge ``presetn`` pulse after an accumulator
+write, so no output of its runs shows it.
+``check-reset-order`` does: a copy of the RTL with that reset value
+(``tests/cases/reset/clk_end_access_reset_one.py``) breaks 32 rules over its
+8 cases at 10 ns, the ``clk`` end acting 11 or 12 times after the pulse
+with no new request and rewriting ``ACC[5]`` with the last written value.
+``check-reset-order-faults`` runs that copy in CI.
+The mutant stays a survivor of sign-off's own check.
+
 Vector files
 ------------
 
@@ -401,8 +415,10 @@ inputs and passes only when every one of them is caught.
        not act without a request, the accumulator must keep what adaptation
        learned, and the read must return it
      - the ``clk`` end without its wait for the toggle's reset value, the
-       RTL before commit ``04cff61``, at 10 ns (``check-reset-order-faults``,
-       in CI, which runs the clean RTL at 10 ns beside it)
+       RTL before commit ``04cff61``, and the ``clk`` end with ``access``
+       set in reset (sign-off's survivor 92), each at 10 ns
+       (``check-reset-order-faults``, in CI, which runs the clean RTL at
+       10 ns beside them)
    * - ``metrics-flat-timing``
      - times both netlists flat in OpenSTA with the top's extraction and the
        tile's once per instance, each corner in its own session, in both
@@ -435,6 +451,7 @@ Known gaps in these checks:
   what ``req_clear`` in the ``clk`` end does: a mutant that holds it at 1
   (the RTL before commit ``04cff61``) would survive sign-off's mutant check,
   and only ``check-reset-order`` catches it.
+  The same holds for survivor 92 of the top's sign-off runs (Mutants).
 * The reset-order check delays the crossings in steps of 300 and 600 ps at
   one phase of ``clk`` against ``pclk`` (``clk`` edges 300 ps after ``pclk``
   edges), and it models a late first stage as a later arrival, not as

@@ -121,22 +121,36 @@ check-reset-order:
 	cat $(GATE_BUILD)/reset-order-7ns.log; \
 	test $$status -eq 0 && test $$short_status -eq 0
 
-# The clean RTL and the damaged copy run side by side; the damaged one is the
-# clk end as it was before it waited for the request toggle's reset value.
+# The clean RTL and the damaged copies run side by side. clk_end_no_clear_wait
+# is the clk end as it was before it waited for the request toggle's reset
+# value; clk_end_access_reset_one is the mutant that sign-off's mutant check
+# draws in the clk end and that its bench does not show. Each must break the
+# rule that the clk end does not act without a new request.
+RESET_ORDER_FAULTS = clk_end_no_clear_wait clk_end_access_reset_one
+
 check-reset-order-faults:
 	@mkdir -p $(GATE_BUILD)/reset-order-faults
 	@folder=$(GATE_BUILD)/reset-order-faults; \
-	FAULT_SOURCE=rtl FAULT_OUTPUT=$$folder/rtl $(PYTHON) $(RESET_CASES)/clk_end_no_clear_wait.py || exit 1; \
 	$(RESET_ORDER) --sources $(RESET_RTL) --out $$folder/clean > $$folder/clean.log 2>&1 & clean=$$!; \
-	$(RESET_ORDER) --sources $(patsubst rtl/%,$(GATE_BUILD)/reset-order-faults/rtl/%,$(RESET_RTL)) \
-	  --out $$folder/clk_end_no_clear_wait > $$folder/clk_end_no_clear_wait.log 2>&1; status=$$?; \
+	pids=""; \
+	for case in $(RESET_ORDER_FAULTS); do \
+	  FAULT_SOURCE=rtl FAULT_OUTPUT=$$folder/$$case-rtl $(PYTHON) $(RESET_CASES)/$$case.py || exit 1; \
+	  { $(RESET_ORDER) --sources $(patsubst rtl/%,$$folder/$$case-rtl/%,$(RESET_RTL)) \
+	    --out $$folder/$$case > $$folder/$$case.log 2>&1; echo $$? > $$folder/$$case.status; } & pids="$$pids $$!"; \
+	done; \
 	wait $$clean; clean_status=$$?; \
+	for pid in $$pids; do wait $$pid; done; \
 	echo "faults: clean RTL: $$(tail -1 $$folder/clean.log)"; \
 	test $$clean_status -eq 0 && grep -q ': PASS ' $$folder/clean.log || { echo "faults: the clean RTL must pass first"; exit 1; }; \
-	echo "faults: clk_end_no_clear_wait"; \
-	if [ $$status -eq 0 ]; then echo "faults: clk_end_no_clear_wait: NOT CAUGHT, the check passed"; exit 1; fi; \
-	grep -F -m 3 'with no new request' $$folder/clk_end_no_clear_wait.log \
-	  || { echo "faults: clk_end_no_clear_wait: failed without 'with no new request'; see $$folder/clk_end_no_clear_wait.log"; exit 1; }; \
-	tail -1 $$folder/clk_end_no_clear_wait.log; \
-	if grep -q 'with no new request' $$folder/clean.log; then echo "faults: clk_end_no_clear_wait: the clean RTL gives it too"; exit 1; fi; \
-	echo "faults: clk_end_no_clear_wait: caught"
+	if grep -q 'with no new request' $$folder/clean.log; then echo "faults: the clean RTL acts with no new request"; exit 1; fi; \
+	failed=0; \
+	for case in $(RESET_ORDER_FAULTS); do \
+	  echo "faults: $$case"; \
+	  status=$$(cat $$folder/$$case.status 2>/dev/null); \
+	  if [ -z "$$status" ]; then echo "faults: $$case: no status; see $$folder/$$case.log"; failed=$$((failed + 1)); \
+	  elif [ "$$status" = 0 ]; then echo "faults: $$case: NOT CAUGHT, the check passed"; failed=$$((failed + 1)); \
+	  elif grep -F -m 3 'with no new request' $$folder/$$case.log; then \
+	    tail -1 $$folder/$$case.log; echo "faults: $$case: caught"; \
+	  else echo "faults: $$case: failed without 'with no new request'; see $$folder/$$case.log"; failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0 || { echo "faults: $$failed of $(words $(RESET_ORDER_FAULTS)) bad inputs not caught"; exit 1; }
