@@ -727,13 +727,15 @@ passed.
 These remain open:
 
 * DRC ran on a sample of windows: on 231 of the block's 1,152 in
-  ``top-signoff-23``, the other 921 not checked, and on 36 of the tile's 45
-  in ``tile-signoff-22``.
+  ``top-signoff-23`` and on 36 of the tile's 45 in ``tile-signoff-22``.
   Markers in rules that the sign-off tool sets aside because stock blocks
   break them too were not judged (212,948 markers in 18 rules on the top,
   10,369 in 12 on the tile).
-  No draw with another seed was run on this pass's database.
-  The draws on the release database are given in the README, section
+  Four draws with other seeds (``--seed`` 1, 2, 3 and 5, runs
+  ``top-drc16-seed1``, ``-seed2``, ``-seed3`` and ``-seed5``) passed on this
+  pass's database too, and with ``top-signoff-23`` they covered 531 of the
+  1,152 windows; the other 621 were not checked.
+  The draws on the release 1.0 database are given in the README, section
   Release 1.0.
 * ASAP7 has no device-level LVS deck here, so LVS traced the metal and vias
   to the cells' pins and extracted no devices; the top's LVS traced to the

@@ -187,3 +187,60 @@ invocations (3 h 41 min to the grid-via stage's stop, and 1 h 21 min by
 was 30.1 GB), and ``make signoff`` ended with status 2, as it must
 while a sign-off group or a project figure misses.
 Figures, the tool's lines and the causes are in runs/top_pass3.rst.
+
+The head after the pclk limit: make-signoff-13
+----------------------------------------------
+
+Commit ``2d84680`` changed the comment above ``req_clear`` in
+rtl/top/dcg_clk_end.sv, which is an input of the top's synthesis, so a
+``make signoff`` of main rebuilds the top from synthesis.
+``make-signoff-13`` did that in a clean clone at ``2d84680`` with an empty
+``HOME``, the tile's stages copied from make-signoff-12's build and kept by
+content hash, in one start of 3 h 45 min on 15 cores, beside three DRC seed
+runs and one CI run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run
+     - Outcome
+   * - synthesis, floorplan, placement
+     - (kept names)
+     - the synthesized netlist and the placed database byte-identical to
+       make-signoff-12's
+   * - clock tree
+     - ``top-cts-19``
+     - the same slack (setup +10.6 ps, hold +4.2 ps) and 2,175 hold cells;
+       its detailed placement mirrored 17,463 instances against 17,462, the
+       first difference between the two passes
+   * - global route
+     - ``top-grt-19``
+     - 0 overflow; setup -8.1 ps on the flow-only scan_enable path, hold
+       -2.3 ps; 4,296 hold cells in the database, as in make-signoff-12
+   * - detailed route and grid vias
+     - ``top-route-14``
+     - 52 min; 22,631 to 36 violations, 35 on M3 against a supply and one
+       short that a narrowed via stack cleared; 0 markers left
+   * - post-route ECO
+     - ``top-eco-13``
+     - 780 hold cells on 650 endpoints, 795 cells; its route ended with 0;
+       setup +13.2 ps, hold +11.6 ps; no swap
+   * - final
+     - ``top-final-17``
+     - 57,931 cells, 8,044.8 um2, 14.0% SLVT, 5,076 hold cells
+   * - sign-off
+     - ``tile-signoff-24``, ``top-signoff-25``
+     - SIGNOFF PASS ``dcg_tile`` (27 groups) and SIGNOFF PASS ``dcg`` (29
+       groups, record included); IR VDD 2.25% at a hub clock buffer, VSS
+       2.01%
+   * - project checks
+     - ``make-signoff-13``
+     - all passed: flat timing setup +13.2 ps at SS and hold +5.5 ps at FF;
+       scan shift 41,886 flops; four-state reset; reset order at 10 and
+       7 ns; SLVT 21.2%, 14.0% and 19.8%; utilization 58.6%; idle 2.94%
+
+So a rebuild of the same inputs on the same machine at the same thread
+counts is not exact: from the byte-identical placement the tree stage's
+mirroring differs by one instance, and the later stages then differ by a few
+tenths of a picosecond and by 19 cells. Release 1.1 remains make-signoff-12.

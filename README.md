@@ -39,6 +39,19 @@ The first start took 3 h 21 min on 15 cores (the top's detailed
 route 36 min, its ECO with the ECO's route 61 min), the `--record` run
 6 min.
 
+The head of main, with the `pclk` limit of seven `clk` periods (commit
+1ff1b1f) and with the comment above `req_clear` changed, which is an input
+of the top's synthesis, was rebuilt by one `make signoff` of a clean clone
+at 2d84680 (make-signoff-13, runs/make_signoff.rst, 3 h 45 min beside other
+runs): `SIGNOFF PASS dcg_tile` (tile-signoff-24) and `SIGNOFF PASS dcg`
+(top-signoff-25, 29 groups, record included), and every project check
+passed. Its synthesized netlist and placement are byte-identical to
+make-signoff-12's; from the tree stage on, where one instance was mirrored
+differently, the two differ slightly: setup +13.2 ps at SS and hold +11.6 ps
+at FF by the views, flat +13.2 and +5.5 ps, 57,931 cells of which 5,076 hold
+cells, IR drop VDD 2.25% and VSS 2.01% (top-final-17, top-signoff-25). The
+table below stays of make-signoff-12, release 1.1.
+
 ## Release 1.1
 
 Release 1.1 is tagged `v1.1`. It is make-signoff-12, the pass that the
@@ -74,11 +87,15 @@ each corner's timing view in a session of its own, and both checks passed
 handoff-faults` on these views caught 11 of 11 bad inputs.
 doc/integration.rst gives the figures of this pass, release 1.1.
 
-DRC: sign-off's drc draws a sample of the top's windows. On the release
+DRC: sign-off's drc draws a sample of the top's windows. On the release 1.0
 database seven more draws (`--seed` 1 to 7, runs top-drc-seed1 to -seed7)
 passed, and the eight draws together covered 653 of the 1,152 windows
-(runs/drc_windows.csv). On make-signoff-12's database only sign-off's own
-draw has run (top-signoff-22 and top-signoff-23, both passed).
+(runs/drc_windows.csv). On make-signoff-12's database, release 1.1, four
+more draws (`--seed` 1, 2, 3 and 5, runs top-drc16-seed1, -seed2, -seed3
+and -seed5) passed, and with sign-off's own draw (top-signoff-23) they
+covered 531 of the 1,152 windows (runs/drc_windows_top_final16.csv, written
+by scripts/drc_windows.py). No draw other than sign-off's own ran on
+make-signoff-13's database.
 
 Open items:
 
@@ -87,9 +104,12 @@ Open items:
   tool sets aside for stock blocks are not judged.
 - ASAP7 has no device-level LVS deck on this machine: LVS traces the metal
   and vias to the cells' pins.
-- The ECO's repair is not repeatable to the cell between machines: on the
-  same inputs make-signoff-10 added 815 cells and make-signoff-11 811.
-  make-signoff-12, on the new RTL, added 814 and needed no swap after it.
+- The flow is not repeatable to the cell: on the same inputs
+  make-signoff-10 added 815 cells at the ECO and make-signoff-11 811, on two
+  machines. On one machine at the same thread counts, make-signoff-13
+  mirrored one instance more than make-signoff-12 in the tree stage's
+  detailed placement, from a byte-identical placement, and its ECO then added
+  795 cells against 814 (runs/make_signoff.rst).
 - At global route the flow times `scan_enable` into the register file at
   -8.1 ps (top-grt-18; the flow leaves the scan controls free so that shift
   paths get hold repair); sign-off's shift mode meets every path by
@@ -103,8 +123,10 @@ Open items:
   to its bound in the constraints and leaves the acknowledge into `pclk`
   undelayed, so the `pclk` limit of seven `clk` periods rests on its
   derivation from those bounds (doc/plan.rst, Clocks and resets); sign-off's
-  bench cannot reach inside the design to show what `req_clear` does
-  (doc/verification.rst, Known gaps).
+  bench cannot reach inside the design to show what `req_clear` does, so
+  its mutant check keeps survivor 92 (the clk end's `access` set in reset),
+  which only check-reset-order catches (doc/verification.rst, Mutants and
+  Known gaps).
 - Hold repair's log messages undercount the cells that it inserts at global
   route (390 and 290 reported against 2,121 in the database in
   top-grt-18; runs/reset_order.rst), so hold cell counts are taken from
