@@ -731,10 +731,10 @@ These remain open:
   Markers in rules that the sign-off tool sets aside because stock blocks
   break them too were not judged (212,948 markers in 18 rules on the top,
   10,369 in 12 on the tile).
-  Four draws with other seeds (``--seed`` 1, 2, 3 and 5, runs
-  ``top-drc16-seed1``, ``-seed2``, ``-seed3`` and ``-seed5``) passed on this
-  pass's database too, and with ``top-signoff-23`` they covered 531 of the
-  1,152 windows; the other 621 were not checked.
+  Seven draws with other seeds (``--seed`` 1 to 7, runs
+  ``top-drc16-seed1`` to ``-seed7``) passed on this pass's database too, and
+  with ``top-signoff-23`` they covered 673 of the 1,152 windows; the other
+  479 were not checked.
   The draws on the release 1.0 database are given in the README, section
   Release 1.0.
 * ASAP7 has no device-level LVS deck here, so LVS traced the metal and vias

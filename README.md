@@ -90,11 +90,11 @@ doc/integration.rst gives the figures of this pass, release 1.1.
 DRC: sign-off's drc draws a sample of the top's windows. On the release 1.0
 database seven more draws (`--seed` 1 to 7, runs top-drc-seed1 to -seed7)
 passed, and the eight draws together covered 653 of the 1,152 windows
-(runs/drc_windows.csv). On make-signoff-12's database, release 1.1, four
-more draws (`--seed` 1, 2, 3 and 5, runs top-drc16-seed1, -seed2, -seed3
-and -seed5) passed, and with sign-off's own draw (top-signoff-23) they
-covered 531 of the 1,152 windows (runs/drc_windows_top_final16.csv, written
-by scripts/drc_windows.py). No draw other than sign-off's own ran on
+(runs/drc_windows.csv). On make-signoff-12's database, release 1.1, seven
+more draws (`--seed` 1 to 7, runs top-drc16-seed1 to -seed7) passed, and
+with sign-off's own draw (top-signoff-23) they covered 673 of the 1,152
+windows (runs/drc_windows_top_final16.csv, written by
+scripts/drc_windows.py). No draw other than sign-off's own ran on
 make-signoff-13's database.
 
 Open items:
